@@ -1,0 +1,218 @@
+=====================
+WCC integration notes
+=====================
+
+The write-combining cache is handed over as one hard block, ``wcc_top``, 752 x
+171 um, which contains eight copies of the hardened slice ``wcc_slice``. Its
+southwest corner is the die's southwest corner, where the memory PHY sits, and
+the slices face their channel controllers along the south edge. This note gives
+what you need to place, connect, time and test it. The ports are specified in
+the interface document and the budgets in the specification, section Timing
+budgets.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Corners or modes
+     - Notes
+   * - abstract LEF
+     - slice
+     -
+     - pins on M5, supply pins on M6, obstructions on M1 to M6
+   * - Liberty
+     - slice
+     - slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C), typical (TT, 0.7 V,
+       25 C)
+     - one file per corner, each written with that corner alone loaded
+   * - GDS
+     - slice and top
+     -
+     - the top's GDS contains the slices
+   * - netlist
+     - slice and top
+     -
+     - after scan insertion and routing
+   * - SPEF
+     - slice and top
+     - one per timing corner
+     - the top's SPEF leaves the slices' inner nets to the slice's SPEF
+   * - SDC
+     - slice and top
+     - ``func``, ``shift``
+     - one file per mode
+   * - reports
+     - slice and top
+     -
+     - timing and IR drop of the clean rebuild, and a census of threshold
+       voltages with zero SLVT instances
+
+The SRAM macros are the kit's ``fakeregfile_128x64`` and
+``fakeregfile_64x64``. Their Liberty has a typical view only, so the timing
+of paths through them carries a 10% derate and is an estimate.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Pin
+   * - ``mclk``
+     - memory PHY at the southwest corner, one sixteenth of the 14 Gb/s pin
+       rate
+     - 875 MHz
+     - west edge, at the clock channel, M6
+   * - ``hclk``
+     - fabric, asynchronous to ``mclk``
+     - 400 MHz
+     - west edge, in the band, M4
+
+The limits on the ``mclk`` insertion delay and skew are given in the
+specification, section Clocking. The budgets of the stream and drain ports
+count from the block's mean clock arrival, so the stream-out unit and the
+channel controllers must be clocked from the same ``mclk``, balanced to that
+arrival. Both clocks must run whenever either reset is asserted.
+
+
+Resets
+======
+
+``mrst_n`` and ``hrst_n`` are active low. You may assert them at any time
+and release them at any time, because each is synchronized inside the block.
+Each must stay low for at least its minimum length, given in the
+specification, section Resets, with both clocks running. In ``test_mode``
+the reset pins act on the registers directly.
+
+* Reset the channel controllers whenever ``mrst_n`` is asserted, because each
+  drain port returns to its initial credits.
+* The stream-out unit must not wait for the acknowledge of a flush accepted
+  before an ``mrst_n`` reset, which is discarded.
+* ``ahb_hreadyout`` is 0 while ``hrst_n`` is in effect, so that no transfer
+  completes while the register block is in reset. Note that AHB-Lite asks a
+  slave to drive HREADYOUT high during reset, so the block differs from the
+  protocol here. A master that accesses the block during its reset sees wait
+  states until the reset ends.
+* An ``hrst_n`` reset alone returns CTRL to its defaults, which re-enables
+  stream ports that software had stopped.
+
+
+Scan
+====
+
+Every functional register is a scan flop, and every clock gate takes
+``scan_en`` as its test enable. Each chain stays inside one clock domain, so
+there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Ports
+   * - 32, four in each slice
+     - ``mclk``
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]`` for slice k
+   * - 3, the top's own
+     - ``mclk``
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+   * - 1, the top's own
+     - ``hclk``
+     - ``scan_in[35]``, ``scan_out[35]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both at 100 MHz (10 ns)
+
+Capture is not signed off as a mode of its own. The ``func`` mode times
+every functional path at 1,142 ps, which covers capture at 100 MHz except for
+the reset pins, which ``test_mode`` connects straight to the registers.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at the slow corner. The top's supply pins are its M9 straps, and its
+grid runs on M7, M8 and M9 over the slices and down to M1 in the band and the
+clock channel. M8 and M9 carry supply only. The IR analysis feeds the M9
+straps at points that stand for the chip's bumps, and the chip's grid must
+feed them at least as densely.
+
+The IR-drop limit, its split between the slice and the top, and the macro
+power that the analysis counts are given in the specification, section Power
+grid and IR drop.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place
+   * - ``st0_*``, ``st1_*``, ``stf_*``
+     - north
+     - centred on the row, on M5
+   * - ``drK_*``
+     - south
+     - straight below slice K, slice 0 at the west, on M5
+   * - ``ahb_*``, ``hclk``, ``hrst_n``
+     - west
+     - in the band, the north 40 um, on M4
+   * - ``mrst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - in the band, below the AHB pins, on M4
+   * - ``mclk``
+     - west
+     - at the southwest corner, in the clock channel, on M6
+
+
+Make targets
+============
+
+Every target runs from a clean checkout with the installed tools and writes
+only under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Purpose
+   * - ``make rtl``
+     - reads and elaborates the RTL
+   * - ``make bench``
+     - builds the testbench and runs every testbench run
+   * - ``make model``
+     - runs the two Murphi models
+   * - ``make flow``
+     - runs synthesis, scan, floorplan, power grid, placement, clock tree
+       and routing for the slice, then the top
+   * - ``make signoff``
+     - rebuilds both levels to GDS and runs the sign-off and the project's
+       own checks
+   * - ``make views``
+     - writes the hand-off views listed above
