@@ -139,11 +139,24 @@ module wcc_slice (
     .candidate_be     (candidate_be)
   );
 
+  // Register the allocation setting
+  // The setting comes from the register block at the west end of the row, so it gets a full
+  // cycle to arrive and takes effect one cycle later.
+  logic one_way;
+
+  always_ff @(posedge mclk) begin
+    if (!rst_n) begin
+      one_way <= 1'b0;
+    end else begin
+      one_way <= cfg_one_way;
+    end
+  end
+
   // Lookup
   wcc_lookup u_lookup (
     .clk              (mclk),
     .rst_n            (rst_n),
-    .cfg_one_way      (cfg_one_way),
+    .cfg_one_way      (one_way),
     .issue_input      (issue_input),
     .issue_drain      (issue_drain),
     .candidate_marker (candidate_marker),

@@ -16,10 +16,14 @@ gds = ["$platform/gds/asap7sc7p5t_28_R_220121a.gds", "$platform/gds/asap7sc7p5t_
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$platform/lef/fakeregfile_128x64.lef"
+lib = { typical = "$platform/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "$platform/lef/fakeregfile_64x64.lef"
+lib = { typical = "$platform/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[mode]]
@@ -34,7 +38,46 @@ sdc = ["constraints/wcc_slice.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# Port budgets of the slice, derived from the top's timing in the specification, section Port budgets
+[[timing.port]]
+name = "dr_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.571]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.571]
+output_ns = [0.0, 0.571]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.230]
+output_ns = [0.0, 0.230]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [power]
 workload = "test=workload"

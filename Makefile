@@ -1,0 +1,85 @@
+# Write-combining cache
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := help
+
+# Thread count
+# Runs repeat exactly only at a fixed count, so it is pinned here.
+NUM_CORES ?= 6
+
+# Flow settings shared by both levels
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS after reading the design's
+# settings, so the list is given on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+STAGE = flow/common/run_stage.sh
+FLOW_ARGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+SLICE_RESULTS := build/flow/wcc_slice/results/asap7/wcc_slice/base
+TOP_RESULTS := build/flow/wcc_top/results/asap7/wcc_top/base
+.PHONY: help
+help:
+	@echo "make ci             what continuous integration runs (the test command)"
+	@echo "make bench          testbench on the RTL at both levels"
+	@echo "make model          reference model self-check and the two Murphi models"
+	@echo "make slice-gpl      slice through global placement"
+	@echo "make slice-place    slice through placement, with its checks and picture"
+	@echo "make top-place      top through placement on the slice abstract"
+	@echo "make signoff        every level from a clean build to GDS, then sign-off"
+	@echo "make views          hand-off views of both levels"
+
+# Run-time platform without SLVT
+.PHONY: platform
+platform:
+	flow/platform/make_platform.sh
+
+# Testbench, design rules and locked limits
+.PHONY: bench
+bench:
+	signoff run signoff/wcc_top.toml --only lock,design,bench --out build/signoff/bench-top
+	signoff run signoff/wcc_slice.toml --only lock,design,bench --out build/signoff/bench-slice
+
+.PHONY: mutants
+mutants:
+	signoff run signoff/wcc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants-top
+
+.PHONY: model
+model:
+	model/run_models.sh
+
+# Slice flow
+.PHONY: slice-synth slice-gpl slice-place slice-cts slice-route slice-final
+slice-synth: platform
+	$(STAGE) wcc_slice synth $(FLOW_ARGS)
+slice-gpl: platform
+	$(STAGE) wcc_slice gpl $(FLOW_ARGS)
+slice-place: platform
+	$(STAGE) wcc_slice place $(FLOW_ARGS)
+	$(MAKE) slice-place-checks
+slice-cts: platform
+	$(STAGE) wcc_slice cts $(FLOW_ARGS)
+slice-route: platform
+	$(STAGE) wcc_slice route $(FLOW_ARGS)
+slice-final: platform
+	$(STAGE) wcc_slice finish $(FLOW_ARGS)
+
+.PHONY: slice-place-checks
+slice-place-checks:
+	WCC_REPORT=$(CURDIR)/build/flow/wcc_slice/place_figures.txt \
+	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_slice/config.mk $(FLOW_ARGS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=place_report run > build/flow/wcc_slice/place_report.log 2>&1
+	cat build/flow/wcc_slice/place_figures.txt
+	python3 scripts/vt_census.py $(SLICE_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb --targets flow/wcc_slice/floorplan_targets.toml --config flow/wcc_slice/config.mk
+	flow/common/layout_picture.sh $(SLICE_RESULTS)/3_place.odb build/pictures/wcc_slice_place.png
+
+# Early sign-off on the placed slice and on the top's netlist
+.PHONY: early
+early:
+	signoff run signoff/wcc_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early-slice
+	signoff run signoff/wcc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Flow stages keyed on content
+
+# Usage: run_stage.sh LEVEL STAGE [MAKE ARGUMENTS...]
+# A stage is run again when the content of its inputs, or of an earlier stage's, has changed.
+# Dates are not used, because a fresh checkout gives every file a new date.
+set -euo pipefail
+level=$1
+target=$2
+shift 2
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+work=$root/build/flow/$level
+results=$work/results/asap7/$level/base
+stamps=$work/stamps
+mkdir -p "$stamps"
+
+stages=(synth floorplan gpl place cts grt route finish)
+declare -A steps=(
+  [synth]="do-yosys-canonicalize do-yosys do-1_synth"
+  [floorplan]="do-floorplan"
+  [gpl]="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+  [place]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+  [cts]="do-cts"
+  [grt]="do-5_1_grt"
+  [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+  [finish]="do-finish do-gds"
+)
+declare -A outputs=(
+  [synth]=1_synth.odb
+  [floorplan]=2_floorplan.odb
+  [gpl]=3_3_place_gp.odb
+  [place]=3_place.odb
+  [cts]=4_cts.odb
+  [grt]=5_1_grt.odb
+  [route]=5_route.odb
+  [finish]=6_final.gds
+)
+[[ -n ${steps[$target]:-} ]] || { echo "run_stage: unknown stage $target"; exit 2; }
+
+# Hash a list of files by content and name
+hash_files() {
+  local file
+  for file in "$@"; do
+    [[ -f $file ]] || { echo "run_stage: missing input $file" >&2; return 1; }
+    printf '%s %s\n' "${file#$root/}" "$(sha256sum < "$file" | cut -c1-64)"
+  done | sha256sum | cut -c1-64
+}
+
+# Collect the inputs of synthesis and of the later stages
+cd "$root"
+synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/config.mk constraints/$level.*
+              flow/platform/make_platform.sh flow/common/run_stage.sh)
+if [[ $level == wcc_top ]]; then
+  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib build/views/wcc_slice.gds)
+fi
+layout_inputs=(flow/$level/* flow/common/*)
+synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
+layout_hash=$(hash_files "${layout_inputs[@]/#/$root/}")
+arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)
+
+previous=$synth_hash$arguments_hash
+rebuild=0
+for stage in "${stages[@]}"; do
+  [[ $stage == synth ]] && inputs="" || inputs=$layout_hash
+  key=$(printf '%s %s %s\n' "$previous" "$inputs" "$stage" | sha256sum | cut -c1-64)
+  if [[ $rebuild == 0 && -f $stamps/$stage && $(cat "$stamps/$stage") == "$key" && -f $results/${outputs[$stage]} ]]; then
+    echo "run_stage: $level $stage is up to date"
+  else
+    rebuild=1
+    # forget this stage and every later one
+    found=0
+    for later in "${stages[@]}"; do
+      [[ $later == "$stage" ]] && found=1
+      [[ $found == 1 ]] && rm -f "$stamps/$later"
+    done
+    log=$work/$stage.log
+    echo "run_stage: $level $stage started $(date +%T), log $log"
+    start=$SECONDS
+    # shellcheck disable=SC2086
+    if ! make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" "$@" ${steps[$stage]} > "$log" 2>&1; then
+      tail -n 30 "$log"
+      echo "run_stage: $level $stage FAILED after $((SECONDS - start)) s"
+      exit 1
+    fi
+    [[ -f $results/${outputs[$stage]} ]] || { echo "run_stage: $level $stage left no ${outputs[$stage]}"; exit 1; }
+    echo "$key" > "$stamps/$stage"
+    echo "run_stage: $level $stage done in $((SECONDS - start)) s"
+  fi
+  previous=$key
+  [[ $stage == "$target" ]] && break
+done
