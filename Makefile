@@ -24,9 +24,8 @@ help:
 	@echo "make model          reference model self-check and the two Murphi models"
 	@echo "make slice-gpl      slice through global placement"
 	@echo "make slice-place    slice through placement, with its checks and picture"
+	@echo "make slice-views    slice abstract and timing views for the top"
 	@echo "make top-place      top through placement on the slice abstract"
-	@echo "make signoff        every level from a clean build to GDS, then sign-off"
-	@echo "make views          hand-off views of both levels"
 
 # Run-time platform without SLVT
 .PHONY: platform
@@ -72,6 +71,19 @@ slice-place-checks:
 	python3 scripts/vt_census.py $(SLICE_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb --targets flow/wcc_slice/floorplan_targets.toml --config flow/wcc_slice/config.mk
 	flow/common/layout_picture.sh $(SLICE_RESULTS)/3_place.odb build/pictures/wcc_slice_place.png
+
+# Slice views for the top, from the placed slice
+.PHONY: slice-views
+slice-views:
+	flow/wcc_slice/views.sh $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc
+
+# Top flow on the slice views
+.PHONY: top-synth top-place
+top-synth: platform
+	$(STAGE) wcc_top synth NUM_CORES=4
+top-place: platform
+	$(STAGE) wcc_top place NUM_CORES=4
+	flow/common/layout_picture.sh $(TOP_RESULTS)/3_place.odb build/pictures/wcc_top_place.png
 
 # Early sign-off on the placed slice and on the top's netlist
 .PHONY: early

@@ -6,8 +6,15 @@ The plan was reviewed against the requirements before design work started,
 and the slice micro-architecture was reviewed again once it had been
 refined. Each row below is a fault shown on a concrete case, with the fix now
 in the specification and the test or run that covers it. R1 to R9 come from
-the review of the plan and R10 to R14 from the review of the slice
-micro-architecture.
+the review of the plan, R10 to R14 from the review of the slice
+micro-architecture, and R15 to R20 from reading the design once the RTL,
+models and flow had been built.
+
+Case files are in ``tests/cases``. They are checked by the reference model
+under ``make model``, and the testbench's ``+test=directed`` run builds the
+same situations itself. The Murphi models ``wcc_messages`` and
+``wcc_pipeline`` are in ``model/murphi``, and the ``cex_*`` case files hold
+the counterexamples of their broken copies.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +34,11 @@ micro-architecture.
      - A new line merges from an empty mask. The victim's mask comes from
        the stored row and the in-flight writes of the same ``{way, set}``
        and is captured with its data.
-     - ``+test=directed`` (evicting miss one and two cycles after writes to
-       both ways), ``wcc_pipeline``
+     - ``r1_evict_after_write_gap1.txt``, ``r1_evict_after_write_gap2.txt``,
+       ``r1_evict_after_both_ways.txt``, ``+test=directed``,
+       ``wcc_pipeline``, ``cex_pipeline_alloc_keeps_mask.txt``,
+       ``cex_pipeline_victim_mask_from_macro.txt``,
+       ``cex_pipeline_no_s4_bypass.txt``
    * - R2
      - Two writes fill a line in consecutive cycles and a third rewrites
        bytes 0 to 7 in the next. The third hits the line while the full
@@ -37,7 +47,9 @@ micro-architecture.
      - high
      - S3's full detect is forwarded to S2, so the line is no longer usable
        there, and its pending flop is set at the end of S3.
-     - ``+test=directed`` (fill, fill, rewrite), ``wcc_pipeline``
+     - ``r2_fill_fill_rewrite.txt``, ``+test=directed``, ``wcc_pipeline``,
+       ``cex_pipeline_no_full_forward.txt``,
+       ``cex_pipeline_no_tag_bypass.txt``
    * - R3
      - A flush of buffer 1 is followed within three slots by a write to the
        same line. The write hits the line before the marker reaches it, and
@@ -45,8 +57,11 @@ micro-architecture.
      - high
      - The marker sets pending on its buffer's lines as it passes S2, so
        every younger write sees the mark at its own lookup.
-     - ``+test=directed`` (writes one to four slots behind a flush),
-       ``wcc_pipeline``
+     - ``r3_flush_then_write_gap0.txt`` to ``r3_flush_then_write_gap4.txt``,
+       ``+test=directed``, ``wcc_pipeline``,
+       ``cex_pipeline_marker_marks_late.txt``,
+       ``cex_messages_marker_marks_nothing.txt``,
+       ``cex_messages_grant_ignores_flush.txt``
    * - R4
      - With drain credits at zero, a write evicts a partial line of buffer 3,
        and a flush of buffer 3 then finds no line and is acknowledged while
@@ -57,9 +72,10 @@ micro-architecture.
      - One order queue per slice in the order in which lines become
        pending, the flush behind its lines, and exactly one ``fl_done`` per
        marker in order.
-     - ``+test=directed`` (flush with credits at zero and an evicted line,
-       two flushes of one buffer, an empty flush behind one with lines),
-       ``wcc_messages``
+     - ``r4_flush_victim_without_credit.txt``,
+       ``r4_two_flushes_one_buffer.txt``, ``r4_empty_flush_behind_busy.txt``,
+       ``+test=directed``, ``wcc_messages``,
+       ``cex_messages_done_to_newest_flush.txt``
    * - R5
      - Buffer 2 ends and buffer 5 begins inside line L. If the buffer-5 write
        waits for L to leave, nothing behind it can move L, the credits run
@@ -67,7 +83,10 @@ micro-architecture.
      - high
      - The hit line of another buffer becomes the write's victim, and the
        write takes the way with an empty mask.
-     - ``+test=directed`` (boundary in both halves), ``wcc_pipeline``
+     - ``r5_boundary_lower_half.txt``, ``r5_boundary_upper_half.txt``,
+       ``r5_boundary_at_half.txt``, ``+test=directed``, ``wcc_pipeline``
+       with and without ``cfg_one_way``,
+       ``cex_messages_other_buffer_hit_waits.txt``
    * - R6
      - Software writes a setting, then ``mrst_n`` alone returns the
        ``mclk`` copy to its default, and nothing sends the setting again.
@@ -76,32 +95,38 @@ micro-architecture.
      - A synchronized copy of the ``mclk`` reset reaches ``hclk``, the
        settings are sent again after either reset, and no request starts
        until the last acknowledge reads idle.
-     - ``+test=resets`` (each reset alone after a settings write, at every
-       cycle of the handshake), ``+test=ahb``
+     - ``+test=resets``, ``+test=ahb``
    * - R7
      - A trunk from the southwest corner through the band centre to slice 7
        is at least 760 um, over 600 ps with the flow's default clock wire
        estimate, and exceeds the 595 ps insertion limit once the slice's
        own tree is added.
      - high
-     - The trunk runs east in a 4 um clock channel under the slices to clock
-       pins on their south edges, about 710 um and 300 ps, with LVT
-       repeaters and the clock wire estimate set to the layers used.
-     - clock tree at both levels
+     - The trunk runs east in a 4.32 um clock channel under the slices to
+       the middle of the row, where a tree splits it to clock pins on the
+       slices' south edges. Every pin is about 772 um and 325 ps away
+       *(estimate)*, which leaves 40 ps below the limit before the 5%
+       derate. The repeaters are LVT and the clock wire estimate uses M6
+       and M7.
+     - clock tree runs of both levels, with the top's trunk built by
+       ``flow/wcc_top/clock_trunk.tcl`` (not yet run)
    * - R8
      - A 30 um band leaves about 770 tracks after straps and the
        global-route reduction, against about 680 wires for the broadcast and
        control before the band's own cells are wired.
      - medium
-     - The band is 40 um, with about two thirds of its tracks used.
-     - top global route
+     - The band is 40.5 um, with about 61% of its tracks used.
+     - top global route and the band routing estimate
+       ``flow/wcc_top/band_route.tcl`` (not yet recorded)
    * - R9
      - With the 40 um band and the clock channel, slices of 1:2 give a top of
        about 3.5:1, and 4.5:1 would need 120 to 190 um of empty width.
      - medium
-     - The top keeps 752 x 171 um (4.4:1), and the slices become
-       83 x 125 um (1:1.5) at the same 54% utilization.
-     - floorplan check
+     - The slices become about 1:1.5 (91.26 x 135.81 um after the first
+       synthesis) at 54% utilization, and the top is 817.68 x 181.71 um
+       (4.5:1).
+     - slice floorplan check in CI (``scripts/check_floorplan.py``). The top
+       has no floorplan check yet.
    * - R10
      - B evicts A and writes byte 32, and D evicts B two slots later. The
        mask row still holds A's bytes, and ORing it with B's in-flight mask
@@ -109,7 +134,8 @@ micro-architecture.
      - high
      - The merge takes the complete merged mask of the youngest matching
        stage, S4 then S5, else the macro row, and never ORs the sources.
-     - ``+test=directed``, ``+test=random``, ``wcc_pipeline``
+     - ``rev2_case1_select_youngest_mask.txt``, ``+test=directed``,
+       ``+test=random``, ``wcc_pipeline``, ``cex_pipeline_or_s4_s5.txt``
    * - R11
      - A flush marks many lines at once, and two writes fill a new line X at
        the same address before the old X has been queued. The younger X
@@ -117,25 +143,76 @@ micro-architecture.
      - high
      - Each flush enters the one order queue as a single token with a
        snapshot of the lines that it marked.
-     - ``+test=directed``, ``wcc_pipeline``
+     - ``+test=directed`` (a younger full line at the address of a flushed
+       line, two variants), ``wcc_pipeline``. No case file.
    * - R12
      - Flush markers have neither a credit nor reserved space in the slice
        input buffer, so a marker can arrive at a full buffer.
      - high
      - Markers queue with writes in arrival order and each spends an input
        credit.
-     - ``+test=random``, ``wcc_messages``
+     - ``rev2_case3_markers_in_input_buffer.txt``, ``+test=directed``,
+       ``+test=random``, ``wcc_messages``
    * - R13
      - A flush is acknowledged while its last line still waits in the drain
        path for a credit.
      - high
      - ``fl_done`` pulses only after every earlier line has been sent from
        the drain register.
-     - ``+test=directed`` (flush with credits at zero), ``wcc_messages``
+     - ``rev2_case4_done_after_last_line.txt``, ``+test=directed``,
+       ``wcc_messages``, ``cex_pipeline_done_before_line_sent.txt``
    * - R14
      - Flushed lines need the T and M read ports, and writes can hold them
        every cycle, so a flush under continuous writes never finishes.
      - medium
      - Drain reads take an idle S1 slot, or take one after waiting 4
        cycles.
-     - ``+test=directed``, ``+test=slice_workload``, ``wcc_pipeline``
+     - ``rev2_case5_flush_under_continuous_writes.txt``,
+       ``+test=directed``, ``+test=slice_workload``, ``wcc_pipeline`` (with
+       a wait bound of 2)
+   * - R15
+     - Every write reserves a victim-buffer entry at S1 and holds it through
+       S2, and an evicting write holds it until its line is sent. With two
+       entries, a stream of writes to one slice that each evict a line
+       issues about two writes in five cycles. A scratch run measured about
+       408 writes per 1,000 cycles.
+     - medium
+     - Open, listed as a known weakness in the specification, section
+       Throughput. Writes that do not evict still issue one per cycle.
+     - no recorded run yet
+   * - R16
+     - A handshake at the first ``mclk`` edge at which ``mrst_n`` is low
+       meets a ``ready`` of 1 but is lost in the reset, and a master could
+       count it as accepted.
+     - medium
+     - The interface document, section Resets at the ports, states that the
+       handshake is discarded and must not be counted.
+     - ``+test=resets``
+   * - R17
+     - The slices leave and enter reset two ``mclk`` cycles after the top,
+       so ``drK_valid`` can pulse in the first cycles of an ``mclk`` reset,
+       and credit and done pulses of those cycles are lost.
+     - low
+     - Stated at the ports. The channel controllers are reset with
+       ``mclk``, so both sides start again from ``DRAIN_CREDITS``.
+     - ``+test=resets``
+   * - R18
+     - After an ``hclk`` reset the counter registers read 0 while the
+       ``mclk`` counters keep counting.
+     - low
+     - Stated at the ports. The next snapshot, at most about 20 ``hclk``
+       cycles later, shows the running counts.
+     - ``+test=resets``, ``+test=ahb``
+   * - R19
+     - The plan counted 538 M6 tracks in a 40 um band. At the 0.064 um pitch
+       there are 625.
+     - low
+     - The specification, section Band, uses the pitch of each layer.
+     - top global route and band routing estimate (not yet recorded)
+   * - R20
+     - The locked limits plan 44,000 cells for the slice and 30,000 for the
+       top, twice the estimates of 22,000 and 15,000.
+     - low
+     - The checks use the locked figures. The project reports its cell
+       counts against the estimates.
+     - ``signoff`` lock check, ``runs/``

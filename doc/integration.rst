@@ -2,8 +2,9 @@
 WCC integration notes
 =====================
 
-The write-combining cache is handed over as one hard block, ``wcc_top``, 752 x
-171 um, which contains eight copies of the hardened slice ``wcc_slice``. Its
+The write-combining cache is handed over as one hard block, ``wcc_top``,
+817.68 x 181.71 um, which contains eight copies of the hardened slice
+``wcc_slice``, 91.26 x 135.81 um each. Its
 southwest corner is the die's southwest corner, where the memory PHY sits, and
 the slices face their channel controllers along the south edge. This note gives
 what you need to place, connect, time and test it. The ports are specified in
@@ -13,6 +14,11 @@ budgets.
 
 Views
 =====
+
+The views below are built in a later stage of the project and are not
+built yet (see Make targets). The slice's abstract and Liberty views written
+by ``make slice-views`` come from the placed slice and serve only the top's
+own flow.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +77,7 @@ Clocks
      - memory PHY at the southwest corner, one sixteenth of the 14 Gb/s pin
        rate
      - 875 MHz
-     - west edge, at the clock channel, M6
+     - west edge, at the middle of the clock channel, M4
    * - ``hclk``
      - fabric, asynchronous to ``mclk``
      - 400 MHz
@@ -96,7 +102,9 @@ the reset pins act on the registers directly.
 * Reset the channel controllers whenever ``mrst_n`` is asserted, because each
   drain port returns to its initial credits.
 * The stream-out unit must not wait for the acknowledge of a flush accepted
-  before an ``mrst_n`` reset, which is discarded.
+  before an ``mrst_n`` reset, which is discarded. It must not count a
+  handshake at the first ``mclk`` edge at which ``mrst_n`` is low either,
+  because that transfer is discarded too.
 * ``ahb_hreadyout`` is 0 while ``hrst_n`` is in effect, so that no transfer
   completes while the register block is in reset. Note that AHB-Lite asks a
   slave to drive HREADYOUT high during reset, so the block differs from the
@@ -176,43 +184,73 @@ Pins
      - Place
    * - ``st0_*``, ``st1_*``, ``stf_*``
      - north
-     - centred on the row, on M5
-   * - ``drK_*``
+     - centred on the row, three tracks apart, on M5
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - north
+     - straight above the scan pins of each slice, on M5
+   * - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - north
+     - east of the stream pins, on M5
+   * - ``drK_*``, ``drK_credit``
      - south
-     - straight below slice K, slice 0 at the west, on M5
-   * - ``ahb_*``, ``hclk``, ``hrst_n``
+     - straight below slice K's drain pins, slice 0 at the west, on M5
+   * - ``ahb_*``, ``hclk``, ``hrst_n``, ``scan_in[35]``, ``scan_out[35]``,
+       ``mrst_n``, ``test_mode``, ``scan_en``
      - west
-     - in the band, the north 40 um, on M4
-   * - ``mrst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - in the band, below the AHB pins, on M4
+     - in one row centred on the band (the north 40.5 um), four tracks
+       apart, on M4, with ``mrst_n``, ``test_mode`` and ``scan_en`` at its
+       south end
    * - ``mclk``
      - west
-     - at the southwest corner, in the clock channel, on M6
+     - at the southwest corner, in the middle of the 4.32 um clock channel,
+       on M4
 
 
 Make targets
 ============
 
-Every target runs from a clean checkout with the installed tools and writes
-only under ``build/``.
+Every target runs from a checkout with the installed tools and writes only
+under ``build/``. The flow targets use 6 threads unless ``NUM_CORES`` is
+given.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Purpose
-   * - ``make rtl``
-     - reads and elaborates the RTL
+   * - ``make help``
+     - lists the main targets
+   * - ``make platform``
+     - builds the run-time copy of the ASAP7 platform without SLVT
    * - ``make bench``
-     - builds the testbench and runs every testbench run
+     - runs the sign-off lock, design and bench checks of the top and of the
+       slice, which include every testbench run on the RTL
+   * - ``make mutants``
+     - the same checks for the top with mutants
    * - ``make model``
-     - runs the two Murphi models
-   * - ``make flow``
-     - runs synthesis, scan, floorplan, power grid, placement, clock tree
-       and routing for the slice, then the top
-   * - ``make signoff``
-     - rebuilds both levels to GDS and runs the sign-off and the project's
-       own checks
-   * - ``make views``
-     - writes the hand-off views listed above
+     - runs the two Murphi models, their broken copies and the reference
+       model on the directed cases (``model/run_models.sh``)
+   * - ``make slice-synth``, ``make slice-gpl``
+     - runs the slice flow through synthesis, or through global placement
+   * - ``make slice-place``
+     - runs the slice flow through placement, then its placement report,
+       SLVT census, floorplan check and layout picture
+   * - ``make slice-cts``, ``make slice-route``, ``make slice-final``
+     - runs the slice flow through the clock tree, routing, or the final
+       stage
+   * - ``make slice-views``
+     - writes the slice's abstract LEF and a Liberty view for each corner
+       from the placed slice, for the top's flow
+   * - ``make top-synth``, ``make top-place``
+     - runs the top flow on the slice views through synthesis, or through
+       placement with a layout picture
+   * - ``make early``
+     - runs the early sign-off on the slice after global placement and on
+       the top's synthesized netlist
+   * - ``make ci``
+     - runs what CI runs (``scripts/ci.sh``)
+
+The top's flow stops at placement so far. The hand-off views, ``make
+signoff`` (every level rebuilt from a clean checkout to GDS, then the
+sign-off and the project's own checks) and ``make views`` come in a later
+stage of the project and are not in the Makefile yet.

@@ -15,7 +15,8 @@ Top ports
 =========
 
 All ports of ``wcc_top`` are on ``mclk`` except ``ahb_*``, which are on
-``hclk``. Every output comes straight from a flop.
+``hclk``. Every output comes straight from a flop, except ``ahb_hresp``,
+which is tied to 0 (OKAY).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,7 @@ All ports of ``wcc_top`` are on ``mclk`` except ``ahb_*``, which are on
    * - ``stf_ack_buf``
      - out
      - 4
-     - buffer ID of the acknowledged flush, valid with ``stf_ack``
+     - buffer ID of the acknowledged flush, 0 while ``stf_ack`` is 0
    * - ``drK_valid`` (K = 0 to 7)
      - out
      - 1
@@ -107,7 +108,8 @@ All ports of ``wcc_top`` are on ``mclk`` except ``ahb_*``, which are on
    * - ``drK_data``
      - out
      - 512
-     - line data, byte i in ``data[8i+7:8i]``
+     - line data, byte i in ``data[8i+7:8i]``, undefined where the mask bit
+       is 0
    * - ``drK_mask``
      - out
      - 64
@@ -201,7 +203,8 @@ to slice k's ``dr_credit``.
    * - ``fl_done``
      - out
      - 1
-     - pulses when the oldest marker is done
+     - pulses when the oldest marker is done, one cycle after the last
+       ``dr_valid`` of its flush
    * - ``dr_valid``
      - out
      - 1
@@ -225,7 +228,8 @@ to slice k's ``dr_credit``.
    * - ``cfg_one_way``
      - in
      - 1
-     - CTRL.ONE_WAY, ``mclk`` copy
+     - CTRL.ONE_WAY, ``mclk`` copy, registered at the input, so that it
+       takes effect one cycle later
    * - ``ev_full``
      - out
      - 1
@@ -272,6 +276,8 @@ A write covers one half of a 64-byte line. Byte i of a write at half h
      - ``drK_addr[25:6]``
 
 The byte address of a drained line is therefore ``{drK_addr, K[2:0], 6'b0}``.
+Only the bytes of ``drK_data`` whose mask bit is 1 carry data. The others are
+undefined and can hold stale contents.
 
 
 Handshakes
@@ -294,8 +300,8 @@ reset, while CTRL.ENABLE is 0 in ``mclk``, and after an ``mclk`` reset until
 the first settings transfer has arrived.
 
 ``stf_ack`` is a one-cycle pulse, at most one per cycle, with the buffer ID
-on ``stf_ack_buf``. It has no ready, so the stream-out unit must take every
-pulse.
+on ``stf_ack_buf``, which reads 0 in every other cycle. It has no ready, so
+the stream-out unit must take every pulse.
 
 Drain credit link
 -----------------
@@ -316,7 +322,7 @@ address phase at a rising ``hclk`` edge at which ``ahb_hsel``, ``ahb_hready``
 and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ), and ignores IDLE and BUSY.
 ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored and every access
 is a 32-bit access of the word at ``haddr[11:2]``. Read data is registered
-and valid in the data phase, and ``ahb_hresp`` is always OKAY. Unmapped
+and valid in the data phase, and ``ahb_hresp`` is always 0 (OKAY). Unmapped
 addresses read 0 and ignore writes, and writes to read-only registers are
 ignored.
 
@@ -326,12 +332,14 @@ Ordering and outcomes
 
 The block keeps these rules, and the testbench checks them.
 
-* Writes of one port are ordered. A later write to the same byte wins.
-* Writes of the two ports are unordered with respect to each other, except
-  through a flush. A byte written by both ports with no acknowledged flush in
-  between may end with either value.
-* A flush is younger than every write accepted in the same or an earlier
-  cycle on either port, and older than every write accepted later.
+* Writes of one port are ordered by their accept cycle. A later write to the
+  same byte wins.
+* A flush of any buffer orders the writes of both ports. It is younger than
+  every write accepted in the same or an earlier cycle on either port, and
+  older than every write accepted later.
+* Writes of the two ports accepted in the same cycle, or between the same
+  two flushes, are unordered with respect to each other. A byte written by
+  both such writes may end with either value.
 * ``stf_ack`` for flush F is raised in a later cycle than the ``drK_valid``
   of every line that holds a write older than F to F's buffer. Flushes are
   acknowledged in the order in which they were accepted, one pulse each. Two
@@ -340,10 +348,15 @@ The block keeps these rules, and the testbench checks them.
   of slice ``addr[8:6]``, unless an ``mclk`` reset discards it. It leaves in a
   full line (mask all ones) or in a partial line. A partial line leaves on a
   flush of its buffer, on eviction, or as a write-through of a single write
-  when every way of its set that it may use is waiting to drain.
+  when every way of its set that it may use is waiting to drain or is being
+  read out in that cycle. Such a write-through can occur where a write one
+  cycle later would have found a free way, and it leaves the memory image
+  the same.
 * A drained line carries exactly the bytes written to it since its
-  allocation, with the mask of exactly those bytes. No byte leaves with a
-  mask bit set that no write of that line enabled.
+  allocation, with the mask of exactly those bytes. These writes are a run of
+  consecutive writes to its address, all of one buffer, with no flush of that
+  buffer between them. No byte leaves with a mask bit set that no write of
+  that line enabled.
 * After every buffer has been flushed, the memory image built by applying
   each drained line's masked bytes in drain order for each channel equals the
   image of all writes applied in order, with per-port order kept and the
@@ -355,11 +368,14 @@ The block keeps these rules, and the testbench checks them.
   which drains as a partial line with A's bytes, and allocates the way anew
   for B with an empty mask.
 * A slice sustains one write per cycle and the block two per cycle to
-  different slices. Back-to-back writes to one line never stall.
+  different slices, as long as the writes do not evict lines. Back-to-back
+  writes to one line never stall.
 
-While a flush's lines are being read from a slice that receives a write
-every cycle, the slice gives at most one cycle in five to those reads and
-holds one write for each.
+A stream of writes to one slice that each evict a line is accepted at about
+two writes in five cycles (the specification, section Throughput). While a
+flush's lines are being read from a slice that receives a write every cycle,
+the slice gives at most one cycle in five to those reads and holds one write
+for each.
 
 
 Latency
@@ -444,16 +460,17 @@ its field always reads the built value.
        accepting once the setting has arrived in ``mclk``, and work already
        accepted completes.
    * - CTRL.ONE_WAY
-     - When 1, new lines are allocated in way 0 only. Lines already in way 1
-       can still be hit and drain as usual.
+     - When 1, a miss allocates a new line in way 0 only. Lines already in
+       way 1 can still be hit and drain as usual, and a write of another
+       buffer that hits a line in way 1 evicts it and takes way 1.
    * - STATUS.SETTINGS_BUSY
      - 1 from the cycle after a CTRL write, and after either reset, until the
        ``mclk`` side has acknowledged a transfer that carries the current
        CTRL value
    * - STATUS.MCLK_RESET
-     - 1 while the ``mclk`` domain is in reset, seen through a two-stage
-       synchronizer, so it follows the reset by up to three ``hclk`` cycles
-       at each end
+     - 1 while the ``mclk`` domain is in reset, seen through a flop in
+       ``mclk`` and a two-stage synchronizer, so it follows the reset by about
+       one ``mclk`` cycle and two to three ``hclk`` cycles at each end
 
 A read in the cycle after a write to the same register returns the new
 value. The counters are 32 bits wide, wrap, and are cleared only by the
@@ -525,7 +542,8 @@ An AHB write to a setting during traffic
   to the value in force at its edge. Clearing CTRL.ENABLE stops acceptance on
   ``st0``, ``st1`` and ``stf`` and lets accepted writes and flushes complete,
   acknowledges included. Changing CTRL.ONE_WAY changes only where new lines
-  are allocated.
+  are allocated, from one ``mclk`` cycle after the edge at which the value
+  takes effect.
 
 AHB access while ``mclk`` is in reset
   Every register can be read and written with zero wait states. A CTRL write
@@ -548,8 +566,10 @@ minimum reset lengths are given in the specification, section Resets.
      - During ``mrst_n``
      - After ``mrst_n`` ends
    * - ``stN_ready``, ``stf_ready``
-     - 0 from the first ``mclk`` edge after ``mrst_n`` falls. A transfer
-       sampled at that edge is discarded with the rest of the state.
+     - The reset takes effect at the first ``mclk`` edge at which ``mrst_n``
+       is low. ``ready`` can still be 1 at that edge, and a transfer there is
+       discarded with the rest of the state. The master must not count it as
+       accepted. ``ready`` is 0 from the following cycle.
      - 1 once the settings transfer that follows the reset has arrived and
        CTRL.ENABLE is 1. A transfer offered in the first cycle with
        ``ready`` = 1 is accepted.
@@ -557,11 +577,14 @@ minimum reset lengths are given in the specification, section Resets.
      - 0. Unacknowledged flushes are discarded and never acknowledged.
      - acknowledges only flushes accepted after the reset
    * - ``drK_valid``
-     - 0 from the third ``mclk`` edge after ``mrst_n`` falls, when the
-       slices are in reset. Lines held in the cache are discarded.
+     - can still pulse in the first two or three cycles of the reset,
+       because the slices enter reset two ``mclk`` cycles after the top. It
+       is 0 from then on, and lines held in the cache are discarded.
      - each drain port holds ``DRAIN_CREDITS`` credits
    * - ``drK_credit``
-     - ignored once the slices are in reset
+     - A credit returned while the slices are in reset, or in the first
+       cycles of the reset, is lost with the rest of the state. The channel
+       controller must be reset with ``mclk`` too.
      - counted once the slices have left reset, two cycles after the top
    * - ``ahb_*``
      - normal operation
@@ -583,7 +606,9 @@ minimum reset lengths are given in the specification, section Resets.
    * - registers
      - reset values
      - CTRL holds its reset value, and the counters read 0 until the first
-       snapshot after the reset, which shows the running ``mclk`` counts.
+       snapshot after the reset, at most about 20 ``hclk`` cycles later. It
+       shows the running ``mclk`` counts, which only the ``mclk`` reset
+       clears.
    * - ``st*``, ``stf_*``, ``drK_*``
      - not interrupted
      - the ``mclk`` settings return to the defaults (ENABLE = 1,

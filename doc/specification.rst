@@ -18,9 +18,9 @@ is given in the interface document. This document gives the micro-architecture,
 the floorplan, the clocking and the budgets behind it.
 
 Figures marked *(estimate)* rest on cell-count estimates, on wire delays per
-micrometre or on the typical-only timing view of the SRAM macros. They are
-derived again from the first synthesis and layout, and the figures here are
-updated then.
+micrometre or on the typical-only timing view of the SRAM macros. The slice
+outline has been derived again from the first synthesis. The other marked
+figures are updated once layout gives them.
 
 
 Levels and parameters
@@ -60,7 +60,7 @@ cells *(estimate)* and 80 macros.
      - Where
    * - ``FLUSH_DEPTH``
      - 16 (8 to 32 accepted)
-     - ``wcc_top`` parameter, flush-queue entries
+     - ``wcc_top`` parameter, flush-queue entries (below)
    * - ``DRAIN_CREDITS``
      - 4
      - credits of each drain port after reset
@@ -82,6 +82,11 @@ cells *(estimate)* and 80 macros.
 
 The slice takes no parameter from the top, so all eight instances are one
 hardened block.
+
+``FLUSH_DEPTH`` moves the top's size most. Mapped by Yosys to ASAP7 RVT cells
+at SS, without buffering or scan, the top's own logic takes about 14,145 cells
+at 8 entries, 14,768 at 16 and 15,930 at 32. The depth stays at 16, which lies
+nearest the estimate of 15,000.
 
 
 Clocks and modes
@@ -213,8 +218,9 @@ cycle, so every slice receives the marker behind every older write.
 Each flush-queue entry holds a buffer ID, an issued flag and one done bit per
 slice. A ``fl_done`` pulse of slice k, registered once in the top, sets
 ``done[k]`` of the oldest issued entry whose ``done[k]`` is 0. When the oldest
-entry has all eight done bits, ``stf_ack`` pulses with its buffer ID and the
-entry leaves.
+entry has all eight done bits, the entry leaves and the registered ``stf_ack``
+pulses one cycle later with its buffer ID. ``stf_ack_buf`` is 0 whenever
+``stf_ack`` is 0.
 
 
 Slice micro-architecture
@@ -274,25 +280,32 @@ get its reservations waits in the input buffer, or the S1 slot stays empty.
 
    * - Operation
      - Reserves at S1 issue
-     - Released
+     - Held until
    * - WRITE
      - one order-queue token
-     - at S3 if the write pushes no token, else when its token leaves
+     - the write leaves S3, or, if it pushes a token, the token leaves the
+       queue
    * - WRITE
      - one victim-buffer entry
-     - at S2 unless the write evicts a line or writes through, else when its
-       capture loads the drain register
+     - the write leaves S2, or, if it evicts a line or writes through, that
+       line loads the drain register
    * - MARKER
      - one order-queue token and one flush snapshot
-     - when its FLUSH token leaves
+     - its FLUSH token leaves
    * - DRAIN
      - one drain credit
-     - spent when its line loads the drain register
+     - the controller returns it
+
+A resource freed at an edge counts as free from the next cycle. Each write
+pushes at most one token. A drain credit is taken at S1 issue by a DRAIN, at
+the data read by a FULL token and at the load by a captured line.
 
 A DRAIN takes the S1 slot when the input buffer has nothing that can issue,
-or once it has waited 4 cycles, in which case the write at the head of the
-input buffer is held for that one cycle. This bounds the wait of flush reads
-under continuous writes.
+or when it has waited long enough. A counter counts the cycles in which a
+DRAIN was ready but a write or marker took S1. On the fifth such cycle the
+DRAIN takes the slot and the write or marker at the head of the input buffer
+is held for that cycle. The count restarts whenever no DRAIN is ready. This
+bounds the wait of flush reads under continuous writes.
 
 Pipeline stages
 ---------------
@@ -312,13 +325,15 @@ Pipeline stages
    * - S2
      - lookup and allocation (below). T and the line state are written on
        allocation, and M samples ``{way, set}``.
-     - marks the lines of its buffer (below)
+     - marks the lines of its buffer (below) and writes the mark vector
+       into its reserved snapshot
      - takes its tag from the bypassed T row of its way, and M samples its
        ``{way, set}``.
    * - S3
      - merge and full detect (below). D is written at the end of the cycle.
-       A victim is read from D at the same edge.
-     - pushes FLUSH with its mark vector as the snapshot
+       A victim is read from D at the same edge, and a write-through loads
+       the victim buffer.
+     - pushes its FLUSH token
      - D is read at its ``{way, set}``, the mask follows the stored-mask rule,
        and the line is freed at the end of the cycle.
    * - S4
@@ -326,7 +341,7 @@ Pipeline stages
      - nothing
      - the line loads the drain register at the end of the cycle.
    * - S5
-     - ``{way, set}`` and the merged mask are held for the bypass.
+     - The merged mask is held for the bypass.
      - nothing
      - nothing
 
@@ -345,11 +360,19 @@ become full is never hit again.
   the way is allocated anew to the write's buffer and the merge starts empty.
 * On a miss, an invalid way is allocated first (way 0 first), else the older
   of the usable ways, which becomes the victim. While ``cfg_one_way`` is set,
-  only way 0 may be allocated. A hit in way 1 is still a hit.
+  a miss may allocate only way 0. A hit in way 1 is still a hit, and a hit on
+  another buffer's line in way 1 evicts that line and takes way 1 in place.
+  The slice registers ``cfg_one_way`` once at its input, so a change takes
+  effect one cycle after it reaches the slice.
 * When every way that the write may allocate is pending, the write allocates
   nothing and writes through. It leaves on its own as a partial line with its
   own bytes and mask, queued behind the pending lines, and uses the order token
   and victim-buffer entry that it reserved.
+* The line state that S2 reads does not show a line freed at the same edge
+  by a FULL read or a DRAIN, so that line still counts as pending. If both
+  ways are pending then, the write goes through as a partial line where an
+  allocation one cycle later would have found a free way. Such an extra
+  partial line is allowed, because the memory image is the same.
 * Allocation writes the T row (the new tag, and ``older_way`` set to the
   other way) and the line state (valid, not pending, the write's buffer) at
   the end of S2.
@@ -367,20 +390,23 @@ Merge in S3
 The stored mask is the complete merged mask held by the youngest of S4 and
 S5 whose ``{way, set}`` matches, S4 first, else the M read data. The sources
 are selected, never ORed together, because an older stage can hold the mask
-of a line that has since been evicted from the same way.
+of a line that has since been evicted from the same way. The ``{way, set}``
+matches are computed in S2 and registered as one-hot selects, so S5 holds
+only the mask.
 
 * A new allocation, including a hit on another buffer's line, merges this
   write's enables alone.
 * A hit merges the stored mask OR this write's enables at its half.
 * The line is full when the merged mask is all ones. A full line becomes
-  pending at the end of S3 and pushes a FULL token.
+  pending at the end of S3 and pushes a FULL token. A write covers one half
+  line, so a newly allocated line is never full.
 * A victim is read from D at the end of S3, at the same edge as the new
   write's data is written, so it returns the old row. Its mask is the stored
   mask of the same ``{way, set}`` and its address is ``{victim tag, set}``. It
   pushes a CAPTURE token, and its data lands in the victim buffer at the end
   of S4.
 * A write-through pushes a CAPTURE token and captures its own data and
-  enables at its half into the victim buffer at the end of S4. The other half
+  enables at its half into the victim buffer at the end of S3. The other half
   has a zero mask.
 
 Because the merged mask is written to M two cycles after M is read, the
@@ -410,10 +436,10 @@ in which lines become pending and leave strictly in order.
      - the victim buffer's head holds its data and a credit is available. The
        head loads the drain register.
    * - FLUSH ``{snapshot}``
-     - a MARKER, at S3
-     - every marked line has loaded the drain register. The slice then pulses
-       ``fl_done``. A snapshot with no lines leaves as soon as it reaches the
-       head.
+     - a MARKER, at S3, after its snapshot was written at S2
+     - every marked line has loaded the drain register. ``fl_done`` pulses
+       one cycle after the last ``dr_valid`` of the flush. A snapshot with no
+       lines leaves as soon as it reaches the head.
 
 While a FLUSH token is at the head, the drain engine issues one DRAIN per
 marked line, lowest line index first, each once a credit can be reserved.
@@ -422,11 +448,12 @@ stored-mask rule as writes, so they need not wait for the marker to leave S5.
 A younger write cannot touch a marked line, because the line is pending.
 
 The drain register is the output register of the drain port. Loading it
-sends the line, with ``dr_valid`` high for that one cycle and one credit
-spent. It loads at most one line per edge, and a CAPTURE waits while a FULL
-or DRAIN line loads from the data macros at that edge. Because ``fl_done``
-follows the last load, a flush is never reported before its last line has
-been presented.
+sends the line, with ``dr_valid`` high for that one cycle. It loads at most
+one line per edge, and a CAPTURE waits while a FULL or DRAIN line loads from
+the data macros at that edge. Because ``fl_done`` follows the last load, a
+flush is never reported before its last line has been presented. Only the
+bytes whose mask bit is set carry data. The other bytes of ``dr_data`` are
+undefined and can hold stale macro contents.
 
 Full lines stay in the data macros until the drain engine reads them. No
 512-bit register is spent on each full line, the drain needs only the D read
@@ -436,6 +463,17 @@ Allocation sets a line's valid bit and buffer at the end of S2, a marker
 sets pending at the end of S2, a full line sets pending at the end of S3, and
 a FULL read or a DRAIN's S3 frees the line. Two updates at one edge never
 touch the same line.
+
+Throughput
+----------
+
+A slice issues one write per cycle as long as its writes do not evict. Every
+write reserves a victim-buffer entry at S1 and holds it through S2, and an
+evicting write holds it until its line loads the drain register, at the
+earliest in the write's S5 cycle. With two entries, a stream of writes that
+each evict a line issues about two writes in five cycles. This is a known weakness of the design and
+is listed in the design review. During the drain reads of a flush a slice
+that receives a write every cycle issues four writes in five cycles.
 
 
 Register block and clock crossings
@@ -461,10 +499,6 @@ synchronized request the ``mclk`` side copies all four counters into a
 holding register at one edge and raises the acknowledge, and the ``hclk``
 side loads the holding register on the synchronized acknowledge.
 
-The two holding registers have no reset. A reset on the side that drives a
-holding register would otherwise change it while the other side may sample
-it.
-
 
 Resets
 ======
@@ -473,13 +507,31 @@ Resets
 are active low, asserted asynchronously and released through a two-stage
 ``wcc_reset_sync`` in their own domain, whose output falls at once with the
 pin and rises two edges after it. Behind the synchronizers no register has
-an asynchronous reset, so every functional register can be a scan flop. Every
-register resets synchronously except the two holding registers of the clock
-crossings and the two reset pipeline stages, which carry the reset itself. The
+an asynchronous reset, so every functional register can be a scan flop. The
 top pipelines the synchronized ``mclk`` reset to each slice's ``rst_n``
 through two flop stages, the same for every slice, so the slices enter and
 leave reset two ``mclk`` cycles after the top. In ``test_mode`` both
 synchronizers pass the pin straight through.
+
+Control registers reset synchronously. These have no reset:
+
+* the macros, whose rows are never read for a line that the valid flops do
+  not show
+* the wide data registers (input-buffer entries, pipeline data, order-queue
+  entries, snapshots, victim-buffer entries, the drain register, the line
+  buffer IDs, the flush-queue entries, the port skid, launch and tap
+  registers), each qualified by a valid flag that resets
+* the two holding registers of the clock crossings, so that a reset of one
+  domain cannot change data that the other domain is sampling
+* the two reset pipeline stages, which carry the reset itself
+
+The ``mclk`` reset takes effect at the first ``mclk`` edge at which
+``mrst_n`` is low. A handshake at that edge is discarded, and ``ready`` is 0
+only from the following cycle. The slices enter reset two cycles later, so a
+slice can still send a line in the first two or three cycles of the reset.
+The top drops the input credits and ``fl_done`` pulses of those cycles, which
+is consistent because the channel controllers are reset with ``mclk`` as
+well.
 
 .. list-table::
    :header-rows: 1
@@ -493,13 +545,16 @@ synchronizers pass the pin straight through.
        to their initial values. The stream and flush ports are not ready from
        the first edge of the reset until the settings transfer from ``hclk``
        has arrived after the reset ends. The ``hclk`` domain keeps CTRL,
-       reports the reset in STATUS.MCLK_RESET and keeps the last counter
-       snapshot until the next one arrives.
+       reports the reset in STATUS.MCLK_RESET about one ``mclk`` and two to
+       three ``hclk`` cycles late, and keeps the last counter snapshot until
+       the next one arrives.
    * - ``hrst_n`` alone
      - Every ``hclk`` register returns to its reset value, CTRL included.
        The ``hclk`` side then sends the default settings, so the ``mclk``
        copy returns to the defaults a few cycles later. Stream traffic is not
-       interrupted, and the ``mclk`` counters keep counting.
+       interrupted. The ``mclk`` counters keep counting, because only the
+       ``mclk`` reset clears them, and the counter registers read 0 until
+       the next snapshot arrives, at most about 20 ``hclk`` cycles later.
    * - both
      - Both domains return to their reset values. The settings are sent once
        both resets have ended and the ``hclk`` side has seen the ``mclk``
@@ -550,9 +605,11 @@ Floorplan
 Top outline
 -----------
 
-The top is 752 x 171 um (4.4:1), which the chip floorplan fixes near the
-4.5:1 of the requirements. The eight slices stand in one row along the south
-edge, slice 0 at the west, each facing its channel's controller.
+The top's outline follows from the slice row and the band. The eight slices
+stand in one row along the south edge, slice 0 at the west, each facing its
+channel's controller. They are placed on a pitch of 103.248 um, the slice
+width plus 12 um rounded down to the M5 track pitch, so that the slice pins
+continue the top's M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -561,15 +618,17 @@ edge, slice 0 at the west, each facing its channel's controller.
      - Parts
      - Size
    * - width
-     - 8 slices of 83 um, 7 channels of 12 um, 2 um at each end
-     - 664 + 84 + 4 = 752 um
+     - 8 slices of 91.26 um, 7 channels of 11.988 um, 1.824 um at the west
+       end and 1.86 um at the east end
+     - 730.08 + 83.92 + 3.68 = 817.68 um
    * - height
-     - clock channel 4 um, slice 125 um, 2 um keep-out, band 40 um
-     - 4 + 125 + 2 + 40 = 171 um
+     - core margin 0.54 um, clock channel 4.32 um, slice 135.81 um, band
+       40.5 um, core margin 0.54 um
+     - 181.71 um
 
-The band is set by wiring rather than by cells. The top's 15,000 cells at
-0.13 um2 a cell take about 1,950 um2, which is 6.5% of the band's
-30,080 um2 *(estimate)*.
+The top is 817.68 x 181.71 um, which is 4.5:1. The band is set by wiring
+rather than by cells. About 15,000 cells at 0.16 um2 a cell take about
+2,400 um2, which is 7% of the band's 33,070 um2 *(estimate)*.
 
 Band
 ----
@@ -580,46 +639,50 @@ half bit and the 4-bit buffer ID, 319 wires, so the two buses need about 640.
 The taps' selects, the marker and the credit, flush-done and event returns
 add about 40 control wires *(estimate)*. In the band these wires can use only
 M4 and M6 running east to west, because the slices own M1 to M6 below and M7
-runs north to south.
+runs north to south. The band's cells take their supply from the M7 straps
+through via stacks, with no M5 or M6 straps, so that M4 and M6 stay free for
+the broadcast.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Pitch
-     - Tracks in 40 um
+     - Tracks in 40.5 um
    * - M4
      - 0.048 um
-     - 833
+     - 843
    * - M6
      - 0.064 um
-     - 625
+     - 632
    * - both, less the platform's 25% global-route reduction
      -
-     - about 1,094
+     - about 1,106
 
-The 680 wires use 62% of the tracks, which leaves about a third for the
-band's own cells and its supply straps. A 30 um band would have about 820
-tracks after the reduction and would be 83% full before its own cells are
-wired, so 40 um is chosen.
+The 680 wires use 61% of the tracks, which leaves about a third for the
+band's own cells. A 30 um band would have about 820 tracks after the
+reduction and would be 83% full before its own cells are wired, so the band
+is 40.5 um, 150 rows of 0.27 um. Each tap's cells are spread over the width
+of its own slice, so that its wires to the slice pins run north rather than
+along the band.
 
 Channels
 --------
 
-The chip floorplan fixes the width at 752 um. Eight 83 um slices leave 88 um,
-which gives seven 12 um channels, the largest that the requirements allow,
-and 2 um at each end. The channels carry the ``mclk`` branches from the clock
-channel up to the band.
+The channels between slices are 11.988 um wide, within the 12 um limit. Soft
+placement blockages keep the top's logic out of them, so that only clock and
+repair buffers stand there. The channels between slices 0 and 1, 2 and 3, 4
+and 5, and 6 and 7 carry the ``mclk`` branches up to the band.
 
-The 4 um clock channel runs along the south edge under the slices. It is
-about 14 cell rows of 0.27 um and holds the trunk's LVT repeaters with their
-taps and the trunk on M6 at twice the width and spacing *(estimate)*. The
-drain wires cross it north to south.
+The 4.32 um clock channel runs along the south edge under the slices. It is
+16 cell rows of 0.27 um and holds the trunk's LVT buffers on its middle row.
+The drain wires cross it north to south.
 
 Slice outline
 -------------
 
-A slice is 83 x 125 um (1:1.5), 10,375 um2.
+A slice is 91.26 x 135.81 um (1:1.5). Its size was derived again from the
+first synthesis of the full slice.
 
 .. list-table::
    :header-rows: 1
@@ -627,32 +690,44 @@ A slice is 83 x 125 um (1:1.5), 10,375 um2.
    * - Part
      - Area
    * - nine ``fakeregfile_128x64`` (8.36 x 33.6 um)
-     - 2,528 um2
+     - 2,528.1 um2
    * - one ``fakeregfile_64x64`` (8.36 x 28.0 um)
-     - 234 um2
-   * - 22,000 cells at 0.13 um2 *(estimate)*
-     - 2,860 um2
-   * - total, over 10,375 um2
-     - 5,622 um2, 54% utilization
+     - 234.1 um2
+   * - 22,954 cells after synthesis
+     - 3,134.5 um2
+   * - scan flops in place of 5,379 flops, 0.0729 um2 more each
+     - 392.1 um2
+   * - 3,831 tap cells of 0.029 um2
+     - 112 um2
+   * - total
+     - 6,400.8 um2
+
+At 54% the slice needs about 11,850 um2 of core. At about 1:1.5 the core is
+89.10 x 133.65 um (1,650 sites by 495 rows, 11,908 um2, 53.8%), and with a
+1.08 um margin the die is 91.26 x 135.81 um. The logic takes about 0.15 to
+0.16 um2 a cell with its scan flops and taps, not the 0.13 um2 of the first
+estimate, which gave 83 x 125 um.
 
 The requirements ask for slices of about 1:2 and a top near 4.5:1, which
-cannot both hold over a 40 um band. Slices of 72 x 144 um would give a top of
-about 660 x 190 um (3.5:1). The top's outline is kept, and the slices are
-made wider at the same utilization. The outline is derived again from the
-first synthesis's cell count.
+cannot both hold over a 40 um band. Slices of 1:2 with the same area, about
+79 x 157 um, would give a top of about 717 x 203 um (3.5:1). The slices are
+made wider instead.
 
 The north region holds the input buffer, lookup and merge logic, with T and M
-side by side. The middle holds D0 to D7 in two rows of four, 33.4 x 67.2 um of
-macros, as mirrored pairs whose pin edges face two vertical channels, with Dj
-above Dj+4. Each channel carries the read data, write data, masks and addresses
-of four macros, about 660 wires at the bottom row, which need about 18 um at 36
-usable M3 and M5 tracks per micrometre, so the macro array is about 70 um wide
-*(estimate)*. The south region holds the order queue, victim buffer, drain
-register and credit counter, next to the drain pins, so that the 512-bit read
-runs south through the macro channels to a register beside its pins.
+side by side facing a 12 um channel of their own. The middle holds D0 to D7
+in two rows of four, as mirrored pairs whose pin edges face two 12 um
+vertical channels, with Dj above Dj+4 because the two share their write data
+nets. Each channel carries the read data, write data, masks and addresses of
+four macros. The south region, 24 um high, holds the order queue, victim
+buffer, drain register and credit counter, next to the drain pins, so that
+the 512-bit read runs south through the macro channels to a register beside
+its pins.
 
 Pins
 ----
+
+Every signal pin of both levels is on M5, except the top's west edge, which
+uses M4.
 
 .. list-table::
    :header-rows: 1
@@ -660,33 +735,55 @@ Pins
    * - Level
      - Edge
      - Pins
-     - Layer and place
+     - Place
    * - slice
      - north
-     - ``wr_*``, ``wr_credit``, ``fl_*``, ``cfg_one_way``, ``ev_*``,
-       ``rst_n``, ``scan_*``, 340 pins
-     - M5, above the input buffer, about 33 um at two tracks a pin
+     - ``wr_data`` and ``wr_be``, 288 pins
+     - in four columns, each byte lane with its enable above the column of
+       data macros that holds it
+   * - slice
+     - north
+     - ``wr_valid``, ``wr_half``, ``wr_set``, ``wr_tag``, ``wr_buf``,
+       ``wr_credit``, ``fl_*``, ``cfg_one_way``, ``ev_*``, ``rst_n``,
+       ``scan_*``, 52 pins
+     - in the middle 10 um of the edge
    * - slice
      - south
-     - ``dr_*`` and ``dr_credit``, 604 pins, and ``mclk``
-     - M5, about 58 um at two tracks a pin, ``mclk`` at the middle of the edge
+     - ``dr_data`` and ``dr_mask``, 576 pins
+     - in four columns, the lanes of Dk and Dk+4 below column k
+   * - slice
+     - south
+     - ``mclk``
+     - at the middle of the edge
+   * - slice
+     - south
+     - ``dr_valid``, ``dr_addr``, ``dr_credit``, 28 pins
+     - in the middle 8 um of the edge, on either side of ``mclk``
    * - top
      - north
      - ``st0_*``, ``st1_*``, ``stf_*``, 669 pins
-     - M5, centred on the row, about 64 um
+     - centred on the row, three tracks apart, about 96 um
+   * - top
+     - north
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - each straight above its slice's scan pin
+   * - top
+     - north
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - east of the stream pins
    * - top
      - south
-     - ``drK_*``, 604 pins for each K
-     - M5, each pin straight below its slice's drain pin
+     - ``drK_*`` and ``drK_credit``, 604 pins for each K
+     - each straight below its slice's drain pin
    * - top
      - west
-     - ``ahb_*``, ``hclk``, ``hrst_n``, ``mrst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - M4, inside the band's 40 um
+     - ``ahb_*``, ``hclk``, ``hrst_n``, ``scan_in[35]``, ``scan_out[35]``,
+       ``mrst_n``, ``test_mode``, ``scan_en``, 100 pins
+     - M4, centred on the band, four tracks apart
    * - top
      - west
      - ``mclk``
-     - M6, at the clock channel, at the southwest corner
+     - M4, at the middle of the clock channel
 
 The register block and the reset synchronizers sit at the west end of the
 band beside the ``ahb_*`` pins. The port registers, launch registers,
@@ -697,10 +794,16 @@ sits in the band above its slice.
 Clocking
 ========
 
-``mclk`` enters at the southwest corner. Its trunk runs east along the clock
-channel on M6, with LVT repeaters, to each slice's clock pin at the middle of
-its south edge, and branches up the channels between slices to the band. The
-flow's clock wire estimate must use the layers that the trunk really takes.
+``mclk`` enters at the southwest corner. Its trunk runs east on the middle
+row of the clock channel, with LVT repeaters at most 120 um apart, to the
+middle of the row. From there a one-dimensional tree of LVT buffers splits it
+into halves, quarters and slice pairs, and each pair buffer drives the clock
+pins of its two slices. Every slice pin therefore sits behind the same wire
+length and the same number of buffers, and no slice needs added delay to
+match the others. Each pair buffer also sends a branch up the channel between
+its two slices to a buffer at the foot of the band, and the band's registers
+are clocked from those four branches. The flow's clock wire estimate uses M6
+and M7, the layers that the trunk takes.
 
 .. list-table::
    :header-rows: 1
@@ -708,24 +811,25 @@ flow's clock wire estimate must use the layers that the trunk really takes.
    * - Part
      - Budget
      - Derivation
-   * - trunk to slice 7's pin
-     - 300 ps *(estimate)*
-     - about 710 um (the pin of slice k is 43.5 + 95k um from the west edge)
-       of repeated M6 at 0.42 ps/um at the slow corner
+   * - trunk to each slice pin
+     - 325 ps *(estimate)*
+     - about 772 um (770 um east to slice 7's pin, which is 770.17 um from
+       the west edge, and 2 um north) of repeated wire at 0.42 ps/um at the
+       slow corner. The tree gives every slice the same length.
    * - inside the slice
      - 230 ps *(estimate)*
      - clock pin to register and macro clock pins
    * - total
-     - 530 ps
+     - 555 ps
      -
    * - margin to the 595 ps insertion limit
-     - 65 ps
-     - before the 5% derate, which takes about 27 ps of it
+     - 40 ps
+     - before the 5% derate, which takes about 28 ps of it
 
-The nearer slices and the top's own registers are delayed to the same total,
-so that skew across both levels stays within 100 ps. Macro clock pins may be
-clocked early inside the same 100 ps window, to help meet the macros' 50 ps
-hold without thousands of delay cells.
+The top's own registers are delayed to the same total, so that skew across
+both levels stays within 100 ps. Macro clock pins may be clocked early inside
+the same 100 ps window, to help meet the macros' 50 ps hold without
+thousands of delay cells.
 
 ``hclk`` enters on the west edge in the band, and its tree covers only the
 register block and the ``hclk`` side of the crossings at the west end of the
@@ -791,54 +895,37 @@ the registers.
 Budgets across the slice boundary
 ---------------------------------
 
-A path between the levels is shared out between the slice's and the top's
-constraints *(estimate)*. On a path between two registers the slice's port
-delay equals the top's share, and the slice keeps the rest of the 1,108 ps.
-On a drain port path the slice's port delay is the top port's 460 ps plus
-the top's share.
+The slice's constraints give its ports the delays below, counted like the
+top's from the mean clock arrival. Every minimum delay is zero, because the
+top times hold into and out of the slice again against the slice's own
+timing view, and the flat timing of both levels is checked as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice ports
      - Other end in the top
-     - Slice port delay
-     - Slice share
-     - Top share
-   * - ``wr_*``, ``fl_valid``, ``fl_buf``
-     - tap register above the slice
-     - input 300 ps
-     - 808 ps
-     - 300 ps
-   * - ``rst_n``, ``cfg_one_way``
-     - last reset stage, settings register
-     - input 600 ps
-     - 508 ps
+     - Port delay
+     - Derivation
+   * - ``wr_*``, ``fl_valid``, ``fl_buf``, ``rst_n`` in, ``wr_credit``,
+       ``fl_done``, ``ev_full``, ``ev_partial`` out
+     - tap registers in the band just above the north edge
+     - 230 ps
+     - flop clock to output 52 ps, output buffer 34 ps and about 20 um of
+       wire 30 ps, plus 100 ps of skew between the levels: 216 ps, taken as
+       230 ps
+   * - ``dr_*`` out, ``dr_credit`` in
+     - top ports ``drK_*`` below the slice
      - 600 ps
-   * - ``wr_credit``, ``fl_done``
-     - credit register in the tap, flush-done register
-     - output 500 ps
-     - 608 ps
-     - 500 ps
-   * - ``ev_full``, ``ev_partial``
-     - event counters at the west end of the band
-     - output 700 ps
-     - 408 ps
-     - 700 ps
-   * - ``dr_*``
-     - top port ``drK_*`` below the slice
-     - output 560 ps
-     - 548 ps
-     - 100 ps of the 648 ps
-   * - ``dr_credit``
-     - top port ``drK_credit``
-     - input 560 ps
-     - 548 ps
-     - 100 ps of the 648 ps
+     - the top port's 460 ps, its port buffer 34 ps and 2 ps of wire across
+       the clock channel, plus 100 ps of skew: 596 ps, taken as 600 ps
+   * - ``cfg_one_way``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - register block and top ports, up to 700 um away
+     - 571 ps
+     - half the period
 
-The shares assume that both levels are balanced to the same insertion delay.
-The skew between them comes out of these shares, which is why the flat
-timing of both levels is checked as well as each level alone.
+In ``func`` mode ``scan_en`` is held at 0 by case analysis, and the scan
+paths are timed in ``shift`` mode at 10 ns.
 
 Macro timing
 ------------
@@ -911,44 +998,101 @@ review table in the design review document gives the failing cases.
        marker to leave S5.
      - The stored-mask rule already covers every older in-flight write, and
        the wait would cost cycles on every flush.
+   * - The slice registers ``cfg_one_way`` at its input.
+     - The setting comes from the west end of the row and could not reach
+       the S2 allocation logic within its 571 ps port budget.
+   * - The slice is 91.26 x 135.81 um and the top 817.68 x 181.71 um.
+     - The first synthesis gave about 0.15 to 0.16 um2 a cell in place of
+       0.13 um2, and the top's outline follows from the slice row.
+   * - The ``mclk`` trunk runs to the middle of the row and splits there
+       into a tree that gives every slice pin the same length.
+     - The nearer slices need no added delay to match slice 7.
 
 
 Verification
 ============
 
-The specification and a Python reference model come before the RTL. The
-model gives, for a sequence of accepted writes and flushes, the outcome at
-the ports as the interface document states it, and the testbench checks the
-same rules.
+Models
+------
 
-Two Murphi models run under ``make model``, outside CI. They are compiled
-from rumur's C output with ``-O2 -mcx16`` and run at the smallest size at
-which requests collide. A model that runs past five minutes is cut down, and
-what it leaves out is then listed in this section.
+The Python reference model ``model/wcc_model.py`` gives, for a sequence of
+accepted writes and flushes, every outcome at the ports that the interface
+document allows. ``model/gen_cases.py`` writes 33 directed cases into
+``tests/cases``, each with its stimulus and its expected lines and
+acknowledges: the cases of the design review (``r1_*`` to ``r5_*``,
+``rev2_*``), ``write_through_both_ways_pending``, ``cross_port_order`` and one
+case for each model counterexample (``cex_*``). ``make model`` checks that
+the files match the generator, and the reference model checks each case
+against random legal drain orders and against broken ones. The testbench
+does not read these files. Its directed run builds the same situations
+itself.
+
+Two Murphi models run under ``make model`` (``model/run_models.sh``),
+outside CI, compiled from rumur's C output with ``-O2 -mcx16`` and run with
+2 threads. Each runs in two configurations.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - Contents
-     - Checks
-   * - ``wcc_messages``
+     - Configurations
+   * - ``model/murphi/wcc_messages.m``
      - the messages between the ports, the crossbar, the slices, the flush
-       queue and the drain credits. A message that a state does not expect is
-       an error.
-     - ownership, data, order, deadlock
-   * - ``wcc_pipeline``
+       queue and the drain credits. A message that a state does not expect
+       is an error.
+     - two lines in one slice and set, 4.6 M states in 57 s, and in two
+       slices, 3.6 M states in 48 s
+   * - ``model/murphi/wcc_pipeline.m``
      - the slice pipeline cycle by cycle, with T, M, D, the line state, the
        victim buffer and the order queue, and only the bypasses stated here
-       (same-set T bypass from S3, the stored-mask select from S4 and S5, the
-       full forward from S3 to S2)
-     - ownership, data, order, deadlock
+     - two-way allocation, 3.7 M states in 151 s, and ``cfg_one_way``,
+       2.9 M states in 127 s
 
-Each counterexample that a model finds becomes a directed test.
+Both check ownership, data, order and deadlock, and find no counterexample
+on the design. Each fails within a second on a copy with one rule broken.
+These copies gave the ``cex_*`` cases:
 
-The self-checking top-level testbench is written from this specification and
-the interface document, independently of the RTL. The slices are tested
-where they stand, through the top.
+* pipeline model: S4 bypass removed, S4 and S5 masks ORed, full forward
+  removed, S3 tag bypass removed, a new line merging the stored mask, the
+  victim mask taken from the mask macro alone, ``fl_done`` before the last
+  line is sent, marking at S3
+* message model: a marker that marks nothing, a done pulse credited to the
+  newest flush, grants that ignore an older flush, a write that waits on
+  another buffer's line
+
+``make model`` builds two of these copies again on every run (the S4 bypass
+removed, and a marker that marks nothing) and fails if either passes.
+
+The models are cut down to run within five minutes, and leave out these
+parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Left out
+   * - message model
+     - One step for each slice message, and credits and done pulses that
+       arrive at once. 3 writes, 2 flushes, 2 slices and lines of two
+       one-byte halves. Input credits 2, order tokens 3, one victim entry and
+       one drain credit. No zero-byte writes, no register block and no
+       resets.
+   * - pipeline model
+     - One slice and one set, a budget of 4 writes and 2 markers, input
+       buffer 2, order tokens 4 and drain credits 2, and a drain wait bound
+       of 2 in place of 4. No zero-byte writes, no reset or setting change,
+       and no starvation or throughput check.
+   * - Python model
+     - No timing and no credits. Drain order is checked for each line
+       address only. No resets or settings.
+
+Testbench
+---------
+
+The self-checking top-level testbench ``tb/wcc_tb.sv`` is written from this
+specification and the interface document, independently of the RTL. The
+slices are tested where they stand, through the top.
 
 .. list-table::
    :header-rows: 1
@@ -957,7 +1101,7 @@ where they stand, through the top.
      - Purpose
    * - ``+test=directed``
      - the cases of the design review and the model counterexamples
-   * - ``+test=random``
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random writes, flushes and credit returns on both ports, against the
        port rules
    * - ``+test=resets``
@@ -975,12 +1119,16 @@ where they stand, through the top.
    * - ``+test=latency``
      - the full-line latency and the 7-cycle write latency
 
+Sign-off
+--------
+
 Sign-off is the installed ``signoff`` command, configured for the slice and
 for the top. CI runs its lock, design and bench checks (with mutants once the
-testbench passes), the flow through global placement and its early checks
-on every landing. ``make signoff``
-rebuilds both levels from a clean checkout to GDS and runs every check. The
-project's own scripts cover a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, flat
-timing across both levels, the clock insertion and skew across both levels,
-and the SLVT census of every netlist.
+testbench passes), the slice flow through global placement with its
+floorplan check and SLVT census, the slice views, the top's synthesis with
+its SLVT census and the early checks of both levels on every landing. ``make signoff`` is to rebuild both levels from
+a clean checkout to GDS and run every check, together with the project's own
+scripts for a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing
+across both levels, and the clock insertion and skew across both levels.
+That target and those four scripts are not written yet.

@@ -43,7 +43,9 @@ check slice-vt-census python3 scripts/vt_census.py build/flow/wcc_slice/results/
 check slice-floorplan python3 scripts/check_floorplan.py "$slice_gpl" --targets flow/wcc_slice/floorplan_targets.toml \
   --config flow/wcc_slice/config.mk
 check slice-early signoff run signoff/wcc_slice.toml --early "$slice_gpl" --out build/signoff/ci-early-slice
-check top-synth scripts/top_synth_ci.sh
+check slice-views flow/wcc_slice/views.sh "$slice_gpl" build/flow/wcc_slice/results/asap7/wcc_slice/base/2_floorplan.sdc
+check top-synth flow/common/run_stage.sh wcc_top synth NUM_CORES=4
+check top-vt-census python3 scripts/vt_census.py build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v
 check top-early signoff run signoff/wcc_top.toml --early build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v \
   --out build/signoff/ci-early-top
 

@@ -1,0 +1,34 @@
+# Slice timing view and abstract
+
+# Run once for each corner, in a session of its own: with several corners loaded, the fast view
+# gets the slow clock-to-output and hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set libs $::env(PLATFORM_DIR)/lib/NLDM
+set tag [dict get {slow SS fast FF typical TT} $corner]
+
+# Read the cells of the corner and the macros
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT RVT} {
+    foreach file [glob $libs/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $libs/fakeregfile_128x64.lib
+read_liberty $libs/fakeregfile_64x64.lib
+
+# Read the slice and its constraints
+read_db $::env(VIEW_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Drop the boundary drivers, which write_timing_model would count into every arc
+set_drive 0 [all_inputs]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Write the views
+write_timing_model -library_name wcc_slice -cell_name wcc_slice $::env(VIEW_DIR)/wcc_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/wcc_slice.lef
+}

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C, 5% OCV, 34 ps setup uncertainty) in the functional mode with ideal clocks unless the
+stage is past the clock tree. Hold is at the fast corner. Overflow and DRC count are blank
+where the run did not reach global or detailed routing. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice-place-1
+     - wcc_slice
+     - placement
+     - -21.6
+     - -900.6
+     - -6.0
+     -
+     -
+     - 3,741
+     - `slice placement <slice_place.rst>`_
+   * - slice-place-2
+     - wcc_slice
+     - placement
+     - +48.4
+     - 0
+     - -6.5
+     -
+     -
+     - 3,741
+     - `slice placement <slice_place.rst>`_
