@@ -88,7 +88,7 @@ top-place: platform
 # Early sign-off on the placed slice and on the top's netlist
 .PHONY: early
 early:
-	signoff run signoff/wcc_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early-slice
+	signoff run signoff/wcc_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early-slice
 	signoff run signoff/wcc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # Continuous integration

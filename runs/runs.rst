@@ -39,3 +39,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      - 3,741
      - `slice placement <slice_place.rst>`_
+   * - top-place
+     - wcc_top
+     - placement
+     - -2.0
+     - -2.0
+     - -5.9
+     - 0 (band, global route)
+     -
+     - 4,238
+     - `top placement <top_place.rst>`_
+   * - slice-cts-trial
+     - wcc_slice
+     - clock tree, failed
+     -
+     -
+     - -369.3 (scan SI)
+     -
+     -
+     -
+     - `slice clock tree trial <slice_cts_trial.rst>`_

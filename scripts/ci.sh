@@ -36,14 +36,15 @@ check platform flow/platform/make_platform.sh
 ) &
 bench_job=$!
 
-check slice-gpl flow/common/run_stage.sh wcc_slice gpl NUM_CORES=8 \
+check slice-place flow/common/run_stage.sh wcc_slice place NUM_CORES=6 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
-slice_gpl=build/flow/wcc_slice/results/asap7/wcc_slice/base/3_3_place_gp.odb
-check slice-vt-census python3 scripts/vt_census.py build/flow/wcc_slice/results/asap7/wcc_slice/base/1_2_yosys.v "$slice_gpl"
-check slice-floorplan python3 scripts/check_floorplan.py "$slice_gpl" --targets flow/wcc_slice/floorplan_targets.toml \
+slice_placed=build/flow/wcc_slice/results/asap7/wcc_slice/base/3_place.odb
+check slice-vt-census-synth python3 scripts/vt_census.py build/flow/wcc_slice/results/asap7/wcc_slice/base/1_2_yosys.v
+check slice-vt-census-placed python3 scripts/vt_census.py "$slice_placed"
+check slice-floorplan python3 scripts/check_floorplan.py "$slice_placed" --targets flow/wcc_slice/floorplan_targets.toml \
   --config flow/wcc_slice/config.mk
-check slice-early signoff run signoff/wcc_slice.toml --early "$slice_gpl" --out build/signoff/ci-early-slice
-check slice-views flow/wcc_slice/views.sh "$slice_gpl" build/flow/wcc_slice/results/asap7/wcc_slice/base/2_floorplan.sdc
+check slice-early signoff run signoff/wcc_slice.toml --early "$slice_placed" --out build/signoff/ci-early-slice
+check slice-views flow/wcc_slice/views.sh "$slice_placed" build/flow/wcc_slice/results/asap7/wcc_slice/base/3_place.sdc
 check top-synth flow/common/run_stage.sh wcc_top synth NUM_CORES=4
 check top-vt-census python3 scripts/vt_census.py build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v
 check top-early signoff run signoff/wcc_top.toml --early build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v \
