@@ -75,7 +75,7 @@ slice-place-checks:
 # Slice views for the top, from the placed slice
 .PHONY: slice-views
 slice-views:
-	flow/wcc_slice/views.sh $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc
+	flow/wcc_slice/views.sh $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc pre-tree
 
 # Top flow on the slice views
 .PHONY: top-synth top-place

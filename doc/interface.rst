@@ -447,7 +447,7 @@ offsets.
      - 0
      - flushes acknowledged
 
-Unused bits read 0. PARAM's reset value is that of ``FLUSH_DEPTH`` = 16, and
+Unused bits read 0. PARAM's reset value is that of ``FLUSH_DEPTH`` = 8, and
 its field always reads the built value.
 
 .. list-table::

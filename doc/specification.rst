@@ -59,7 +59,7 @@ cells *(estimate)* and 80 macros.
      - Value
      - Where
    * - ``FLUSH_DEPTH``
-     - 16 (8 to 32 accepted)
+     - 8 (8 to 32 accepted)
      - ``wcc_top`` parameter, flush-queue entries (below)
    * - ``DRAIN_CREDITS``
      - 4
@@ -85,8 +85,12 @@ hardened block.
 
 ``FLUSH_DEPTH`` moves the top's size most. Mapped by Yosys to ASAP7 RVT cells
 at SS, without buffering or scan, the top's own logic takes about 14,145 cells
-at 8 entries, 14,768 at 16 and 15,930 at 32. The depth stays at 16, which lies
-nearest the estimate of 15,000.
+at 8 entries, 14,768 at 16 and 15,930 at 32. The flow's synthesis, with LVT and
+RVT cells and no adder map, gives 19,014 cells at 8 entries (915 of them
+buffers) and 19,826 at 16. The depth is therefore 8, the value nearest the
+estimate of 15,000. The top's own logic still lies about 27% over that
+estimate, mostly in the 5,252 flops of the ports, launch registers, taps and
+counters.
 
 
 Clocks and modes

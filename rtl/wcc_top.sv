@@ -1,7 +1,7 @@
 // Write-combining cache top level
 
 module wcc_top #(
-  parameter int FLUSH_DEPTH = 16
+  parameter int FLUSH_DEPTH = 8
 ) (
   input  logic         mclk,
   input  logic         hclk,

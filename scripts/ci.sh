@@ -44,7 +44,7 @@ check slice-vt-census-placed python3 scripts/vt_census.py "$slice_placed"
 check slice-floorplan python3 scripts/check_floorplan.py "$slice_placed" --targets flow/wcc_slice/floorplan_targets.toml \
   --config flow/wcc_slice/config.mk
 check slice-early signoff run signoff/wcc_slice.toml --early "$slice_placed" --out build/signoff/ci-early-slice
-check slice-views flow/wcc_slice/views.sh "$slice_placed" build/flow/wcc_slice/results/asap7/wcc_slice/base/3_place.sdc
+check slice-views flow/wcc_slice/views.sh "$slice_placed" build/flow/wcc_slice/results/asap7/wcc_slice/base/3_place.sdc pre-tree
 check top-synth flow/common/run_stage.sh wcc_top synth NUM_CORES=4
 check top-vt-census python3 scripts/vt_census.py build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v
 check top-early signoff run signoff/wcc_top.toml --early build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v \

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Slice views for the top
 
-# Usage: views.sh DATABASE SDC
+# Usage: views.sh DATABASE SDC [pre-tree]
 # Writes build/views/wcc_slice.lef and one Liberty view for each corner.
 set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -19,5 +19,10 @@ for corner in slow fast typical; do
   grep -q "cell (\"wcc_slice\")" "$VIEW_DIR/wcc_slice_$corner.lib" || { echo "views: no wcc_slice cell in the $corner view"; exit 1; }
 done
 [[ -s $VIEW_DIR/wcc_slice.lef ]] || { echo "views: no abstract written"; exit 1; }
+
+# Take out the unbuffered clock net of a database without a tree
+if [[ ${3:-} == pre-tree ]]; then
+  python3 "$root/flow/wcc_slice/views_pre_tree.py" "$VIEW_DIR"/wcc_slice_{slow,fast,typical}.lib
+fi
 
 echo "views: wrote $VIEW_DIR"

@@ -28,7 +28,7 @@ Figures come from commit named in the table's run, on the runs listed in
 | Insertion delay and skew | at most 595 ps and 100 ps across both levels | not built yet | |
 | SLVT instances | 0 in every netlist | 0 of 27,576 cells (slice, placed) | slice-place-2 |
 | Slice size | 22,000 cells (estimate) | 22,954 cells from synthesis, 5,380 flops | slice-place-2 |
-| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | about 14,770 mapped cells at FLUSH_DEPTH 16 | top RTL synthesis |
+| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers, 5,252 flops) at FLUSH_DEPTH 8, nearest the estimate; 19,826 at 16 | top-synth |
 | Slice utilization | 54% starting | 54.6% placed, die 91.26 x 135.81 um | slice-place-2 |
 | Top outline | near 4.5:1 | 817.68 x 181.71 um (4.5:1) | top-place |
 | Writes to different slices | 2,000 per 1,000 cycles | 2,000 | bench, +test=workload |
