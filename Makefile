@@ -83,6 +83,14 @@ top-synth: platform
 	$(STAGE) wcc_top synth NUM_CORES=4
 top-place: platform
 	$(STAGE) wcc_top place NUM_CORES=4
+	$(MAKE) top-place-checks
+
+.PHONY: top-place-checks
+top-place-checks:
+	make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/wcc_top/place_report.tcl RUN_LOG_NAME_STEM=place_report run > build/flow/wcc_top/place_report.log 2>&1
+	grep "^report:" build/flow/wcc_top/place_report.log
+	python3 scripts/vt_census.py $(TOP_RESULTS)/3_place.odb
 	flow/common/layout_picture.sh $(TOP_RESULTS)/3_place.odb build/pictures/wcc_top_place.png
 
 # Early sign-off on the placed slice and on the top's netlist

@@ -39,7 +39,7 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      - 3,741
      - `slice placement <slice_place.rst>`_
-   * - top-place
+   * - top-place (run 13)
      - wcc_top
      - placement
      - -2.0
@@ -59,3 +59,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      -
      - `slice clock tree trial <slice_cts_trial.rst>`_
+   * - top-place-2
+     - wcc_top
+     - placement
+     - +6.1
+     - 0
+     - -9.0
+     -
+     -
+     - 4,189
+     - `top placement <top_place.rst>`_

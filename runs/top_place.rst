@@ -23,8 +23,8 @@ What the runs found
 * ``scan_en`` left free in the functional constraints, with input delays on both clocks,
   created false mclk to hclk paths of about -5.5 ns. Functional mode holds it at 0.
 
-Result of the last run (run 13)
--------------------------------
+Result of run 13 (FLUSH_DEPTH 16)
+---------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,44 @@ slice's clock arcs taken out by hand; they are estimates. The clock trunk script
 (``flow/wcc_top/clock_trunk.tcl``) ran only in a trial: the slice pins came within 2 ps of each
 other at 343 to 350 ps (slow), but the band's registers were clocked at 806 to 840 ps, far over
 the 595 ps cap, so it is not part of the flow yet.
+
+top-place-2 (FLUSH_DEPTH 8)
+---------------------------
+
+After FLUSH_DEPTH was set to 8, the top was run again from synthesis through placement with
+``make top-place`` (``flow/common/run_stage.sh``, 4 threads) on slice views written by
+``flow/wcc_slice/views.sh`` from slice-place-2. Those views drop the unbuffered clock net's
+arcs and load, since the slice's tree will drive them, so they are estimates::
+
+    report: slow setup WNS 6.1 ps TNS 0.0 ps
+    report: slow hold WNS -8.8 ps TNS -8.8 ps
+    report: fast setup WNS 382.1 ps TNS 0.0 ps
+    report: fast hold WNS -9.0 ps TNS -9.0 ps
+    report: cells 29284, logic without buffers 18104 (4574 inverters, 5252 flops, 26 clock gates), buffers 11180, taps 10086, slices 8, area 4189 um2
+    report: band 40.5 um tall, cells 3917 um2 of 33072 um2, utilization 11.8%
+    vt_census: PASS no SLVT instance among 39370 standard cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 13
+     - top-place-2
+   * - Setup WNS, slow
+     - -2.0 ps
+     - +6.1 ps
+   * - Hold WNS, fast (not repaired)
+     - -5.9 ps
+     - -9.0 ps
+   * - Top cells (taps and slices not counted)
+     - 29,808
+     - 29,284
+   * - Flops
+     - 5,400
+     - 5,252
+   * - Band utilization
+     - 12.0%
+     - 11.8%
 
 .. image:: pictures/wcc_top_place.png
    :width: 700
