@@ -10,15 +10,15 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Top level after placement: eight slices in a row, the crossbar band along the north edge](runs/pictures/wcc_top_place.png)
 
-**Status: not signed off.** Both levels are placed. Clock
-trees, routing, GDS and the whole sign-off run have not been done yet, so most targets below
-are still open.
+**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS and the whole
+sign-off run have not been done yet, so most targets below are still open.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst); the runs were made on the
 RTL of the commit that adds this table, except slice-place-2, which predates the change of
-FLUSH_DEPTH (a top-level parameter that does not reach the slice). "Placed" figures use ideal clocks and placement parasitics.
+FLUSH_DEPTH (a top-level parameter that does not reach the slice). "Placed" figures use ideal
+clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ FLUSH_DEPTH (a top-level parameter that does not reach the slice). "Placed" figu
 | Insertion delay and skew | at most 595 ps and 100 ps across both levels | not built yet | |
 | SLVT instances | 0 in every netlist | 0 of 27,576 cells (slice, placed), 0 of 39,370 (top, placed) | slice-place-2, top-place-2 |
 | Slice size | 22,000 cells (estimate) | 22,954 cells from synthesis, 5,380 flops | slice-place-2 |
-| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers, 5,252 flops) at FLUSH_DEPTH 8, nearest the estimate; 19,826 at 16 | top-synth |
+| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers, 5,252 flops) at FLUSH_DEPTH 8, nearest the estimate; 19,826 at 16 | top-place-2, synthesis |
 | Slice utilization | 54% starting | 54.6% placed, die 91.26 x 135.81 um | slice-place-2 |
 | Top outline | near 4.5:1 | 817.68 x 181.71 um (4.5:1) | top-place-2 |
 | Writes to different slices | 2,000 per 1,000 cycles | 2,000 | bench, +test=workload |
