@@ -424,7 +424,7 @@ offsets.
    * - 0x00C
      - PARAM
      - RO
-     - 0x0000_8410
+     - 0x0000_8408
      - [7:0] FLUSH_DEPTH, [11:8] DRAIN_CREDITS, [15:12] slices
    * - 0x010
      - WRITES
