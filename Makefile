@@ -26,6 +26,10 @@ help:
 	@echo "make slice-place    slice through placement, with its checks and picture"
 	@echo "make slice-views    slice abstract and timing views for the top"
 	@echo "make top-place      top through placement on the slice abstract"
+	@echo "make slice-final    slice to GDS"
+	@echo "make top-final      top to GDS on the routed slice's views"
+	@echo "make views          hand-off views of both levels in build/handoff"
+	@echo "make signoff        rebuild both levels to GDS, sign off, and run the project's checks"
 
 # Run-time platform without SLVT
 .PHONY: platform
@@ -72,10 +76,14 @@ slice-place-checks:
 	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb --targets flow/wcc_slice/floorplan_targets.toml --config flow/wcc_slice/config.mk
 	flow/common/layout_picture.sh $(SLICE_RESULTS)/3_place.odb build/pictures/wcc_slice_place.png
 
-# Slice views for the top, from the placed slice
-.PHONY: slice-views
+# Slice views for the top, from the placed slice or from the routed one
+.PHONY: slice-views slice-views-final
 slice-views:
 	flow/wcc_slice/views.sh $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc pre-tree
+slice-views-final: slice-final
+	flow/wcc_slice/views.sh $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc \
+	  $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.gds
+	flow/common/layout_picture.sh $(SLICE_RESULTS)/6_final.odb build/pictures/wcc_slice_final.png
 
 # Top flow on the slice views
 .PHONY: top-synth top-place
@@ -84,6 +92,15 @@ top-synth: platform
 top-place: platform
 	$(STAGE) wcc_top place NUM_CORES=4
 	$(MAKE) top-place-checks
+
+.PHONY: top-cts top-route top-final
+top-cts: platform
+	$(STAGE) wcc_top cts NUM_CORES=4
+top-route: platform
+	$(STAGE) wcc_top route NUM_CORES=4
+top-final: platform
+	$(STAGE) wcc_top finish NUM_CORES=4
+	flow/common/layout_picture.sh $(TOP_RESULTS)/6_final.odb build/pictures/wcc_top_final.png
 
 .PHONY: top-place-checks
 top-place-checks:
@@ -98,6 +115,20 @@ top-place-checks:
 early:
 	signoff run signoff/wcc_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early-slice
 	signoff run signoff/wcc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
+
+# Hand-off views of both levels
+.PHONY: views
+views: slice-views-final top-final
+	scripts/handoff.sh
+
+# Full rebuild and sign-off of both levels, with the project's own checks
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	scripts/signoff_all.sh
+signoff-slice:
+	signoff run signoff/wcc_slice.toml --out build/signoff/wcc_slice
+signoff-top:
+	signoff run signoff/wcc_top.toml --out build/signoff/wcc_top
 
 # Continuous integration
 .PHONY: ci

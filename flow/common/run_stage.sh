@@ -53,15 +53,37 @@ synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/co
 if [[ $level == wcc_top ]]; then
   synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
 fi
-layout_inputs=(flow/$level/* flow/common/*)
 synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
-layout_hash=$(hash_files "${layout_inputs[@]/#/$root/}")
 arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)
+
+# Hash the layout scripts that a stage reads
+# A script whose name begins with a later stage's name (cts_, grt_, route_, finish_) is read
+# from that stage on, so a change to it keeps the earlier stages.
+late_stages=(cts grt route finish)
+layout_hash_for() {
+  local stage=$1 file name later counted=() skip
+  for file in flow/$level/* flow/common/*; do
+    name=$(basename "$file")
+    skip=0
+    for later in "${late_stages[@]}"; do
+      [[ $name == "${later}_"* ]] || continue
+      skip=1
+      local seen=0 each
+      for each in "${stages[@]}"; do
+        [[ $each == "$later" ]] && break
+        [[ $each == "$stage" ]] && { seen=1; break; }
+      done
+      [[ $seen == 0 ]] && skip=0
+    done
+    [[ $skip == 0 ]] && counted+=("$root/$file")
+  done
+  hash_files "${counted[@]}"
+}
 
 previous=$synth_hash$arguments_hash
 rebuild=0
 for stage in "${stages[@]}"; do
-  [[ $stage == synth ]] && inputs="" || inputs=$layout_hash
+  [[ $stage == synth ]] && inputs="" || inputs=$(layout_hash_for "$stage")
   key=$(printf '%s %s %s\n' "$previous" "$inputs" "$stage" | sha256sum | cut -c1-64)
   if [[ $rebuild == 0 && -f $stamps/$stage && $(cat "$stamps/$stage") == "$key" && -f $results/${outputs[$stage]} ]]; then
     echo "run_stage: $level $stage is up to date"

@@ -4,7 +4,9 @@
 # chain as INDEX:CLOCK_PORT, and chain k runs from scan_in[k] to scan_out[k] through flops of
 # that clock only, so no chain needs a lockup latch. The flops of one clock follow a serpentine
 # through horizontal strips and are cut into that clock's chains in equal parts. SDFH has only
-# QN, so each chain inverts at every flop. The RTL ties the scan outputs low, and each tie is
+# QN, so each chain inverts at every flop. Within a clock the flops are taken one clock gate
+# at a time, so that a shift path mostly joins two flops of one branch of the tree, whose skew
+# is small, and the hold buffers stay few. The RTL ties the scan outputs low, and each tie is
 # replaced by the last flop of its chain. A flop named by WCC_SCAN_NOT_LAST (a synchronizer's
 # first stage) never ends a chain.
 
@@ -38,6 +40,33 @@ proc scan_clock_port { iterm } {
   return ""
 }
 
+# Find the clock gate that a clock pin hangs under, or free for the ungated flops
+proc scan_clock_group { iterm } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      return free
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "" } {
+      return free
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if { $iterm == "NULL" } {
+      return free
+    }
+  }
+  return free
+}
+
 # Read the chains
 set chain_clock [dict create]
 foreach entry $::env(WCC_SCAN_CHAINS) {
@@ -65,7 +94,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr { $y / $strip }]
   set key [expr { $row % 2 == 0 ? $x : -$x }]
-  dict lappend flops $clock [list $row $key [$inst getName] $inst]
+  set group [scan_clock_group [$inst findITerm CLK]]
+  dict lappend flops $clock [list $group $row $key [$inst getName] $inst]
 }
 foreach clock [dict keys $flops] {
   if { $clock ni [dict values $chain_clock] } {
@@ -78,7 +108,8 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
   if { ![dict exists $flops $clock] } {
     utl::error FLW 912 "scan stitch: no scan flop on $clock"
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $flops $clock]]]]
+  set ordered [lsort -index 3 [dict get $flops $clock]]
+  set ordered [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]]
   set count [llength $ordered]
   set indices [lsort -integer [dict keys [dict filter $chain_clock value $clock]]]
   set parts [llength $indices]
@@ -90,7 +121,7 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
     set chain [lrange $ordered $first $last]
 
     # Keep a synchronizer's first stage off the end of the chain
-    set tail [lindex $chain end 2]
+    set tail [lindex $chain end 3]
     foreach pattern $not_last {
       if { [string match $pattern $tail] && [llength $chain] > 1 } {
         set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
@@ -112,7 +143,7 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
 
     # Link the flops of the chain
     foreach flop $chain {
-      set inst [lindex $flop 3]
+      set inst [lindex $flop 4]
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if { $previous == "NULL" } {
@@ -144,7 +175,7 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
     }
 
     puts "scan stitch: chain $index on $clock has [llength $chain] flops,\
-      [lindex $chain 0 2] to [lindex $chain end 2]"
+      [lindex $chain 0 3] to [lindex $chain end 3]"
     incr part
   }
 }

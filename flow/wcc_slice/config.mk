@@ -56,6 +56,14 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_TCL = $(WCC_ROOT)/flow/common/scan_stitch.tcl
 export WCC_SCAN_CHAINS = 0:mclk 1:mclk 2:mclk 3:mclk
 
+# Clock tree
+# The tree step repairs no timing, because the port budgets count from the built tree's mean
+# arrival: cts_repair.tcl constrains the ports again and repairs after it.
+export PRE_CTS_TCL = $(WCC_ROOT)/flow/wcc_slice/cts_build.tcl
+export POST_CTS_TCL = $(WCC_ROOT)/flow/wcc_slice/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export WCC_SLICE_SDC = $(SDC_FILE)
+
 # Repair
 # Hold inside the slice reads a few ps worse when both levels are timed flat.
 export HOLD_SLACK_MARGIN = 6

@@ -1,13 +1,26 @@
 #!/usr/bin/env bash
 # Slice views for the top
 
-# Usage: views.sh DATABASE SDC [pre-tree]
-# Writes build/views/wcc_slice.lef and one Liberty view for each corner.
+# Usage: views.sh DATABASE SDC pre-tree, or views.sh DATABASE SDC SPEF GDS for a routed slice
+# Writes build/views/wcc_slice.lef, one Liberty view for each corner and, when routed, the GDS.
 set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 export VIEW_DB=$(readlink -f "$1")
-export VIEW_SDC=$(readlink -f "$2")
+
+# Leave the boundary drivers out, since write_timing_model would count them into every arc
+mkdir -p "$root/build/views"
+export VIEW_SDC=$root/build/views/wcc_slice_views.sdc
+grep -v '^set_driving_cell' "$2" > "$VIEW_SDC"
+if grep -q driving_cell "$VIEW_SDC"; then
+  echo "views: a set_driving_cell is left in $VIEW_SDC"
+  exit 1
+fi
 export VIEW_DIR=$root/build/views
+export VIEW_SPEF=
+if [[ ${3:-} != pre-tree ]]; then
+  [[ $# == 4 && -s $3 && -s $4 ]] || { echo "views: give a SPEF and a GDS for a routed slice"; exit 1; }
+  VIEW_SPEF=$(readlink -f "$3")
+fi
 export PLATFORM_DIR=$root/build/platform/asap7
 mkdir -p "$VIEW_DIR"
 
@@ -19,6 +32,11 @@ for corner in slow fast typical; do
   grep -q "cell (\"wcc_slice\")" "$VIEW_DIR/wcc_slice_$corner.lib" || { echo "views: no wcc_slice cell in the $corner view"; exit 1; }
 done
 [[ -s $VIEW_DIR/wcc_slice.lef ]] || { echo "views: no abstract written"; exit 1; }
+
+# Hand the routed layout to the top
+if [[ -n $VIEW_SPEF ]]; then
+  cp "$4" "$VIEW_DIR/wcc_slice.gds"
+fi
 
 # Take out the unbuffered clock net of a database without a tree
 if [[ ${3:-} == pre-tree ]]; then

@@ -22,9 +22,13 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Drop the boundary drivers, which write_timing_model would count into every arc
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
+# Take the extracted parasitics of a routed slice, else estimate them from placement
+if {$::env(VIEW_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 
 # Write the views
