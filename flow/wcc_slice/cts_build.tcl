@@ -2,27 +2,106 @@
 
 # Estimate clock wires on M5, which the tree's trunks use, rather than the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm mclk] getNet]
 
 # Take the macros off the tree
 # The tree builder would balance them with the flops, but their inputs need 50 ps of hold,
 # so they are hung on an earlier tap after the tree is built (cts_repair.tcl).
-global wcc_macro_clock_pins
-set wcc_macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend wcc_macro_clock_pins [list [$inst getName] $pin]
-    $iterm disconnect
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin {rclk wclk} {
+      [$inst findITerm $pin] disconnect
+    }
   }
 }
-puts "clock tree: [llength $wcc_macro_clock_pins] macro clock pins taken off the tree"
 
-# Cluster the leaves wider than the default
-# Clusters of 30 flops within 50 um left two levels under each clock gate, and the free
-# flops need fewer delay buffers to match them.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Gather the free flops under one buffer at their centre
+set x_sum 0
+set y_sum 0
+set free {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    lappend free $iterm
+  }
+}
+set free_net [odb::dbNet_create $block clock_free]
+$free_net setSigType CLOCK
+set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_free_root]
+$free_buffer setLocation [expr { $x_sum / [llength $free] }] [expr { $y_sum / [llength $free] }]
+$free_buffer setPlacementStatus PLACED
+[$free_buffer findITerm A] connect $clock_net
+[$free_buffer findITerm Y] connect $free_net
+foreach iterm $free {
+  $iterm disconnect
+  $iterm connect $free_net
+}
+global_connect
+puts "clock tree: [llength $free] free flops under clock_free_root"
+
+# Build the top level by hand
+# A root buffer at the pin feeds one buffer for each third of the slice's height, and each of
+# those drives the clock gates and the free root in its third. Two stages before the gates
+# keep the insertion delay low. The tree step then builds only the trees below them.
+set pin_box [[$block findBTerm mclk] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { [$pin_box yMax] }]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_root_buffer]
+$root setLocation $pin_x [expr { $pin_y + 1350 }]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm getInst] != $root } {
+    lappend sinks $iterm
+  }
+}
+set core [$block getCoreArea]
+set third [expr { [$core dy] / 3 }]
+for { set band 0 } { $band < 3 } { incr band } {
+  set members {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if { min(2, ($y - [$core yMin]) / $third) == $band } {
+      lappend members $iterm
+      incr x_sum $x
+      incr y_sum $y
+    }
+  }
+  if { [llength $members] == 0 } {
+    continue
+  }
+  set net [odb::dbNet_create $block clock_band$band]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_band${band}_buffer]
+  $buffer setLocation [expr { $x_sum / [llength $members] }] [expr { $y_sum / [llength $members] }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock tree: band $band drives [llength $members] gates and roots"
+}
+global_connect
+
+# Let the tree step build the trees under the clock gates and the free root
+set leaf_nets [list clock_free]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets [join $leaf_nets " "] -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]

@@ -117,7 +117,11 @@ for { set round 0 } { $round < 4 } { incr round } {
   if { abs($macro_mean - $target) < 20 } {
     break
   }
-  set guess [expr { $guess - ($macro_mean - $target) }]
+  set next [expr { $guess - ($macro_mean - $target) }]
+  if { [nearest_tap $taps $next] == $tap } {
+    break
+  }
+  set guess $next
 }
 
 # Constrain the ports against the built tree
