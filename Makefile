@@ -102,6 +102,14 @@ top-final: platform
 	$(STAGE) wcc_top finish NUM_CORES=4
 	flow/common/layout_picture.sh $(TOP_RESULTS)/6_final.odb build/pictures/wcc_top_final.png
 
+# Bump feed points for the top's IR drop, from its power grid
+.PHONY: top-power-sources
+top-power-sources:
+	WCC_SOURCES_FILE=$(CURDIR)/signoff/wcc_top.sources.toml \
+	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/wcc_top/power_sources.tcl RUN_LOG_NAME_STEM=power_sources run > build/flow/wcc_top/power_sources.log 2>&1
+	grep "^power sources:" build/flow/wcc_top/power_sources.log
+
 .PHONY: top-place-checks
 top-place-checks:
 	make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=4 \

@@ -1,4 +1,4 @@
-include = "signoff/wcc_top.limits.toml"
+include = ["signoff/wcc_top.limits.toml", "signoff/wcc_top.sources.toml"]
 design = "design.json"
 
 [vars]

@@ -51,7 +51,7 @@ cd "$root"
 synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/config.mk constraints/$level.*
               flow/platform/make_platform.sh flow/common/run_stage.sh)
 if [[ $level == wcc_top ]]; then
-  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
+  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib build/views/wcc_slice_latency.txt flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
 fi
 synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
 arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Slice views for the top
 
-# Usage: views.sh DATABASE SDC pre-tree, or views.sh DATABASE SDC SPEF GDS for a routed slice
-# Writes build/views/wcc_slice.lef, one Liberty view for each corner and, when routed, the GDS.
+# Usage: views.sh DATABASE SDC pre-tree, views.sh DATABASE SDC estimate once the tree is built, or
+# views.sh DATABASE SDC SPEF GDS for a routed slice
+# Writes build/views/wcc_slice.lef, one Liberty view for each corner and, when given, the GDS.
 set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 export VIEW_DB=$(readlink -f "$1")
@@ -16,11 +17,16 @@ if grep -q driving_cell "$VIEW_SDC"; then
   exit 1
 fi
 export VIEW_DIR=$root/build/views
+export VIEW_MODE=${3:-}
 export VIEW_SPEF=
-if [[ ${3:-} != pre-tree ]]; then
-  [[ $# == 4 && -s $3 && -s $4 ]] || { echo "views: give a SPEF and a GDS for a routed slice"; exit 1; }
-  VIEW_SPEF=$(readlink -f "$3")
-fi
+case $VIEW_MODE in
+  pre-tree|estimate) ;;
+  *)
+    [[ -s $VIEW_MODE && -s ${4:-} ]] || { echo "views: give pre-tree, estimate, or a SPEF and a GDS"; exit 1; }
+    VIEW_SPEF=$(readlink -f "$3")
+    VIEW_MODE=routed
+    ;;
+esac
 export PLATFORM_DIR=$root/build/platform/asap7
 mkdir -p "$VIEW_DIR"
 
@@ -34,7 +40,8 @@ done
 [[ -s $VIEW_DIR/wcc_slice.lef ]] || { echo "views: no abstract written"; exit 1; }
 
 # Hand the routed layout to the top
-if [[ -n $VIEW_SPEF ]]; then
+rm -f "$VIEW_DIR/wcc_slice.gds"
+if [[ -n ${4:-} ]]; then
   cp "$4" "$VIEW_DIR/wcc_slice.gds"
 fi
 

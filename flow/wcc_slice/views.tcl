@@ -23,13 +23,35 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Take the extracted parasitics of a routed slice, else estimate them from placement
-if {$::env(VIEW_SPEF) ne ""} {
+if {$::env(VIEW_MODE) eq "routed"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
+} elseif {$::env(VIEW_MODE) eq "estimate"} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }
 report_worst_slack -max
+
+# Record the registers' mean clock arrival from the pin at SS, midway between early and late,
+# which the top's tree adds to the slice pins' arrival
+if {$corner eq "slow" && $::env(VIEW_MODE) ne "pre-tree"} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      incr count
+    }
+  }
+  set latency [expr {$total / $count}]
+  puts [format "views: mean register clock arrival %.1f ps over %d flops" $latency $count]
+  set file [open $::env(VIEW_DIR)/wcc_slice_latency.txt w]
+  puts $file [format "%.1f" $latency]
+  close $file
+}
 
 # Write the views
 write_timing_model -library_name wcc_slice -cell_name wcc_slice $::env(VIEW_DIR)/wcc_slice_$corner.lib

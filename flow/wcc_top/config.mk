@@ -76,7 +76,20 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(WCC_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WCC_TOP_FLOW)/detail_place.tcl
 
+# Clock tree
+# cts_trunk.tcl builds the trunk and the band's branches, and the tree step builds only
+# below the clock gates and clusters. The band's groups are then delayed to the slices'
+# total: the slice pins' arrival plus the slice registers' mean arrival from their pin,
+# which the slice's view step writes.
+export PRE_CTS_TCL = $(WCC_TOP_FLOW)/cts_trunk.tcl
+export POST_CTS_TCL = $(WCC_TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export WCC_SLICE_LATENCY_PS ?= $(shell cat $(SLICE_VIEWS)/wcc_slice_latency.txt 2>/dev/null)
+
 # Routing
 # Signals up to M7, M8 and M9 for the supplies alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The trunk's delay was derived for M6 and M7, and its timing estimate uses them
+# (layer_rc.tcl), so clock nets stay on M5 and above.
+export MIN_CLK_ROUTING_LAYER = M5

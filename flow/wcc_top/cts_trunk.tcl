@@ -1,0 +1,212 @@
+# mclk trunk and band branches
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round(0.27 * $dbu)}]
+set ::clock_trunk(block) $block
+set ::clock_trunk(site) [expr {round(0.054 * $dbu)}]
+set ::clock_trunk(cells) {}
+set ::clock_trunk(repeater) [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# Repeat the trunk every 140 um at most. Over the 770 um to the farthest
+# slice pin this was within 2 ps of the fastest spacing tried, and it gives
+# the trunk three repeaters to the middle of the row.
+set ::clock_trunk(spacing) [expr {round(140.0 * $dbu)}]
+
+# Place one buffer on the site grid and drive a new clock net from it
+proc clock_buffer {name master x y input} {
+  set site $::clock_trunk(site)
+  set inst [odb::dbInst_create $::clock_trunk(block) $master $name]
+  $inst setLocation [expr {($x / $site) * $site}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::clock_trunk(block) "${name}_out"]
+  [$inst findITerm Y] connect $output
+  $output setSigType CLOCK
+  lappend ::clock_trunk(cells) $name
+  return $output
+}
+
+# Drive a wire from one point to another, with a buffer at its start and
+# repeaters no more than the spacing apart, and return the net at its end
+proc clock_line {name input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::clock_trunk(spacing))))}]
+  set net $input
+  for {set k 0} {$k < $count} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / $count}]
+    set net [clock_buffer "${name}_[expr {$k + 1}]" $::clock_trunk(repeater) $x $y $net]
+  }
+  return $net
+}
+
+# Find the clock net and the slices' clock pins, west to east
+set clock_net [[$block findBTerm mclk] getNet]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wcc_slice"} {
+    lappend slices [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set slices [lsort -integer -index 0 $slices]
+set pins {}
+foreach entry $slices {
+  set iterm [[lindex $entry 1] findITerm mclk]
+  set box [$iterm getBBox]
+  lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+}
+
+# Take every sink off the port net
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+# Put the trunk on the middle row of the clock channel
+set slice_bottom [[[lindex $slices 0 1] getBBox] yMin]
+set rows [expr {($slice_bottom - [$core yMin]) / $row_height}]
+set trunk_y [expr {[$core yMin] + ($rows / 2) * $row_height}]
+
+# Run the trunk from the corner to the middle of the row
+set pin_x [lmap pin $pins {lindex $pin 0}]
+set middle [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
+set centre_net [clock_line clock_trunk $clock_net [$core xMin] $trunk_y $middle $trunk_y]
+
+# Split it into halves, slice pairs and slices, with a buffer for every
+# branch, and send a branch from each pair node up the channel between the
+# pair to the band's second row
+set slice_top [[[lindex $slices 0 1] getBBox] yMax]
+set band_y [expr {$slice_top + $row_height}]
+set branches {}
+foreach half {0 1} {
+  set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_x [expr {([lindex $half_pins 0 0] + [lindex $half_pins end 0]) / 2}]
+  set half_net [clock_line clock_half$half $centre_net $middle $trunk_y $half_x $trunk_y]
+  foreach pair {0 1} {
+    set index [expr {2 * $half + $pair}]
+    set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set pair_x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2}]
+    set pair_net [clock_line clock_pair$index $half_net $half_x $trunk_y $pair_x $trunk_y]
+    foreach pin $pair_pins side {west east} {
+      set slice_net [clock_line clock_slice_$side$index $pair_net $pair_x $trunk_y [lindex $pin 0] $trunk_y]
+      [lindex $pin 1] connect $slice_net
+    }
+    set branch_net [clock_line clock_branch$index $pair_net $pair_x [expr {$trunk_y + $row_height}] \
+      $pair_x $band_y]
+    lappend branches [list $pair_x $branch_net $index]
+  }
+}
+
+# Sort the band's sinks into clock gates and free-running registers
+set gates {}
+set registers {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "wcc_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match ICG* $master]} {
+    lappend gates [list $x $y $iterm]
+  } else {
+    lappend registers [list $x $y $iterm]
+  }
+}
+
+# Return the branch nearest to x, as an index into branches, and the side
+proc nearest_arm {branches x} {
+  set best 0
+  for {set k 1} {$k < [llength $branches]} {incr k} {
+    if {abs([lindex $branches $k 0] - $x) < abs([lindex $branches $best 0] - $x)} {
+      set best $k
+    }
+  }
+  return [list $best [expr {$x < [lindex $branches $best 0] ? "west" : "east"}]]
+}
+
+# Group the free-running registers in runs at most 40 um wide on one arm,
+# and give each run a buffer at its centre
+set cluster_width [expr {round(40.0 * $dbu)}]
+set cluster_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set roots {}
+set run {}
+set cluster_nets {}
+foreach register [concat [lsort -integer -index 0 $registers] {{}}] {
+  if {[llength $run]} {
+    set arm [nearest_arm $branches [lindex $run 0 0]]
+    set close_run [expr {![llength $register]
+      || [lindex $register 0] - [lindex $run 0 0] > $cluster_width
+      || [nearest_arm $branches [lindex $register 0]] ne $arm}]
+    if {$close_run} {
+      set count [llength $run]
+      set x [expr {round([tcl::mathop::+ {*}[lmap r $run {lindex $r 0}]] / double($count))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap r $run {lindex $r 1}]] / double($count))}]
+      set name "clock_cluster[llength $cluster_nets]"
+      set inst [odb::dbInst_create $block $cluster_master $name]
+      $inst setLocation [expr {($x / $::clock_trunk(site)) * $::clock_trunk(site)}] \
+        [expr {($y / $row_height) * $row_height}]
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${name}_out"]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      foreach r $run {
+        [lindex $r 2] connect $net
+      }
+      lappend cluster_nets "${name}_out"
+      lappend roots [list $x [$inst findITerm A]]
+      set run {}
+    }
+  }
+  if {[llength $register]} {
+    lappend run $register
+  }
+}
+foreach gate $gates {
+  lappend roots [list [lindex $gate 0] [lindex $gate 2]]
+}
+
+# Drive each arm from a buffer at the foot of the band, and hang every gate
+# and cluster buffer on its nearest arm
+set arms {}
+foreach root $roots {
+  lassign [nearest_arm $branches [lindex $root 0]] index side
+  lassign [lindex $branches $index] arm_x branch_net branch
+  if {![dict exists $arms $branch$side]} {
+    set offset [expr {$side eq "west" ? -2 * $::clock_trunk(site) : 20 * $::clock_trunk(site)}]
+    dict set arms $branch$side [clock_buffer clock_band_$side$branch $::clock_trunk(repeater) \
+      [expr {$arm_x + $offset}] $band_y $branch_net]
+  }
+  [lindex $root 1] connect [dict get $arms $branch$side]
+}
+
+# Keep the trunk, branches and arms as built through the tree builder and
+# the repairs. The step after the tree delays each gate and cluster to the
+# slices' total insertion (cts_balance.tcl).
+foreach name $::clock_trunk(cells) {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets "${name}_out"]
+}
+
+# Let the tree builder clock the registers below every gate and cluster
+# buffer, and hclk as a whole. Without dummy loads, so that every cell it
+# adds drives a register.
+set tree_nets $cluster_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+# The tree builder splits its net list at spaces and looks each name up as it
+# is written in the database, so the list goes in as one plain string.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
+puts "clock trunk: [llength $::clock_trunk(cells)] trunk buffers, [llength $cluster_nets] register clusters,\
+  [llength $gates] clock gates on [dict size $arms] band arms, tree built on [llength $tree_nets] nets"
