@@ -30,8 +30,9 @@ check platform flow/platform/make_platform.sh
   passed=0
   failed=0
   failures=()
-  check bench-top signoff run signoff/wcc_top.toml --only lock,design,bench,mutants --out build/signoff/ci-bench-top
-  check bench-slice signoff run signoff/wcc_slice.toml --only lock,design,bench --out build/signoff/ci-bench-slice
+  check bench-top signoff run signoff/wcc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-top
+  check bench-slice signoff run signoff/wcc_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-bench-slice
+  check xcheck scripts/xcheck.sh
   echo "$passed $failed ${failures[*]:-}" > build/ci/bench.result
 ) &
 bench_job=$!
