@@ -30,6 +30,10 @@ help:
 	@echo "make top-final      top to GDS on the routed slice's views"
 	@echo "make views          hand-off views of both levels in build/handoff"
 	@echo "make signoff        rebuild both levels to GDS, sign off, and run the project's checks"
+	@echo "make scan-sim       scan shift simulation through every chain of both final netlists"
+	@echo "make flat-timing    flat timing of both levels in both modes at SS and FF"
+	@echo "make clock-latency  mclk insertion delay and skew across both levels"
+	@echo "make xcheck         four-state simulation of the RTL after reset"
 
 # Run-time platform without SLVT
 .PHONY: platform
@@ -128,6 +132,18 @@ early:
 .PHONY: views
 views: slice-views-final top-final
 	scripts/handoff.sh
+
+# The project's own checks on the final layouts
+.PHONY: scan-sim flat-timing clock-latency xcheck
+scan-sim:
+	scripts/scan_shift.sh wcc_slice $(SLICE_RESULTS)/6_final.v
+	scripts/scan_shift.sh wcc_top $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
+flat-timing:
+	scripts/flat_timing.sh
+clock-latency:
+	scripts/clock_latency.sh
+xcheck:
+	scripts/xcheck.sh
 
 # Full rebuild and sign-off of both levels, with the project's own checks
 .PHONY: signoff signoff-slice signoff-top

@@ -798,42 +798,57 @@ sits in the band above its slice.
 Clocking
 ========
 
-``mclk`` enters at the southwest corner. Its trunk runs east on the middle
-row of the clock channel, with LVT repeaters at most 120 um apart, to the
-middle of the row. From there a one-dimensional tree of LVT buffers splits it
-into halves, quarters and slice pairs, and each pair buffer drives the clock
-pins of its two slices. Every slice pin therefore sits behind the same wire
-length and the same number of buffers, and no slice needs added delay to
-match the others. Each pair buffer also sends a branch up the channel between
-its two slices to a buffer at the foot of the band, and the band's registers
-are clocked from those four branches. The flow's clock wire estimate uses M6
-and M7, the layers that the trunk takes.
+``mclk`` enters at the southwest corner. Its trunk runs east on the middle row
+of the clock channel, with LVT repeaters (BUFx12f) at most 140 um apart, to
+the middle of the row. From there a one-dimensional tree splits it into
+halves, quarters and slice pairs, with one buffer for each branch at every
+node, so that every slice pin sits behind seven stages and the same wire
+length, and the eight pins are clocked within 2 ps of each other. Each pair
+node also sends a branch up the channel between its two slices to the foot of
+the band, where one buffer drives west and one east along the band. Each
+clock gate of the top, and each run of ungated registers up to 40 um long
+behind its own BUFx4f, hangs on the nearest arm. The tree step builds only
+the nets below those gates and runs. After the tree is built, every group of
+band registers is delayed by chains of BUFx2 to the slices' own total, which
+is the slice pins' arrival plus the slice registers' mean arrival from their
+pin. The flow's clock wire estimate uses M6 and M7, and the router keeps
+clock nets on M5 and above.
+
+Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
+third of the slice's height. Those drive the 23 clock gates and one root
+buffer for the 1,066 ungated flops, and the tree step builds only the trees
+below the gates and that root. The ten macros are taken off the tree while
+it is built and are clocked afterwards from the slice's root through one
+buffer at their centre and one beside each macro, about 35 ps ahead of the
+flops, so that the flops' own clock-to-output delay covers most of the
+macros' 50 ps hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Budget
-     - Derivation
-   * - trunk to each slice pin
+     - Plan
+     - Layout
+   * - trunk to each slice pin, SS
      - 325 ps *(estimate)*
-     - about 772 um (770 um east to slice 7's pin, which is 770.17 um from
-       the west edge, and 2 um north) of repeated wire at 0.42 ps/um at the
-       slow corner. The tree gives every slice the same length.
-   * - inside the slice
+     - 343 ps nominal, 367 ps late, after the top's tree step (top-cts-2)
+   * - slice pin to its registers, SS
      - 230 ps *(estimate)*
-     - clock pin to register and macro clock pins
-   * - total
+     - 232.5 ps nominal mean, routed slice with extracted parasitics
+       (slice-route-1)
+   * - total, SS
      - 555 ps
-     -
-   * - margin to the 595 ps insertion limit
-     - 40 ps
-     - before the 5% derate, which takes about 28 ps of it
+     - about 576 ps nominal, 611 ps late
+   * - limit
+     - 595 ps
+     - missed by about 16 ps late at the mean, more at the latest register
 
-The top's own registers are delayed to the same total, so that skew across
-both levels stays within 100 ps. Macro clock pins may be clocked early inside
-the same 100 ps window, to help meet the macros' 50 ps hold without
-thousands of delay cells.
+The cap of 595 ps is not met with this trunk. The trunk alone takes 343 ps
+nominal over the 770 um to slice 7, against the 325 ps first estimated, and
+no repeater spacing from 64 to 256 um, nor BUFx16f, BUFx24 or inverter
+trunks, did better than 361 ps late at slice 7 in the trials. The closing
+figures are measured on the final layouts by the project's own clock latency
+script, reported in the runs.
 
 ``hclk`` enters on the west edge in the band, and its tree covers only the
 register block and the ``hclk`` side of the crossings at the west end of the
@@ -1127,12 +1142,67 @@ Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command, configured for the slice and
-for the top. CI runs its lock, design and bench checks (with mutants once the
-testbench passes), the slice flow through global placement with its
-floorplan check and SLVT census, the slice views, the top's synthesis with
-its SLVT census and the early checks of both levels on every landing. ``make signoff`` is to rebuild both levels from
-a clean checkout to GDS and run every check, together with the project's own
-scripts for a scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, flat timing
-across both levels, and the clock insertion and skew across both levels.
-That target and those four scripts are not written yet.
+for the top. CI runs its lock, design, bench and coverage checks with
+mutants, the four-state check, the slice flow through global placement with
+its floorplan check and SLVT census, the slice views, the top's synthesis
+with its SLVT census and the early checks of both levels on every landing.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+whole ``signoff`` at the slice and then at the top in both modes, and runs the
+project's own checks on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Fails when
+   * - scan shift through every chain of both final netlists
+     - ``scripts/scan_shift.sh``
+     - a chain cannot be traced, a flop is on no chain, a chain mixes
+       clocks, or a shifted pattern comes out wrong
+   * - four-state simulation of the RTL in Icarus
+     - ``scripts/xcheck.sh``
+     - a control output is unknown after both resets at their minimum length
+   * - flat timing of both netlists with each level's parasitics, both
+       modes at SS and FF
+     - ``scripts/flat_timing.sh``
+     - any slack is negative
+   * - ``mclk`` insertion delay and skew across both levels
+     - ``scripts/clock_latency.sh``
+     - insertion over 595 ps or skew over 100 ps at SS
+   * - SLVT census of every netlist
+     - ``scripts/vt_census.py``
+     - any SLVT instance
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``84bb88a`` (``FLUSH_DEPTH`` of 8). The first
+full pass to GDS at both levels called for no RTL change. From now on an RTL
+change needs a reason from a report, a review or a failing test.
+
+Outlines at RTL freeze
+----------------------
+
+Both outlines follow from the slice's starting utilization of 54%, as
+derived in the sections Slice outline and Top outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``wcc_slice``
+     - 91.26 x 135.81
+     - 12,394.0
+     - 89.10 x 133.65 (1.08 um margin)
+     - 11,908.2
+   * - ``wcc_top``
+     - 817.68 x 181.71
+     - 148,580.6
+     - 816.60 x 180.63 (0.54 um margin)
+     - 147,502.5

@@ -9,12 +9,12 @@ level=$1
 target=$2
 shift 2
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-work=$root/build/flow/$level
+work=${WCC_WORK:-$root/build/flow/$level}
 results=$work/results/asap7/$level/base
 stamps=$work/stamps
 mkdir -p "$stamps"
 
-stages=(synth floorplan gpl place cts grt route finish)
+stages=(synth floorplan gpl place cts grt route eco finish)
 declare -A steps=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
   [floorplan]="do-floorplan"
@@ -23,6 +23,7 @@ declare -A steps=(
   [cts]="do-cts"
   [grt]="do-5_1_grt"
   [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+  [eco]="run"
   [finish]="do-finish do-gds"
 )
 declare -A outputs=(
@@ -32,10 +33,15 @@ declare -A outputs=(
   [place]=3_place.odb
   [cts]=4_cts.odb
   [grt]=5_1_grt.odb
-  [route]=5_route.odb
+  [route]=5_route_routed.odb
+  [eco]=5_route.odb
   [finish]=6_final.gds
 )
 [[ -n ${steps[$target]:-} ]] || { echo "run_stage: unknown stage $target"; exit 2; }
+
+# With ADOPT=1 the stages up to the target are stamped as built from the present inputs,
+# without running them. This is for results built while only this script changed.
+adopt=${ADOPT:-0}
 
 # Hash a list of files by content and name
 hash_files() {
@@ -49,7 +55,7 @@ hash_files() {
 # Collect the inputs of synthesis and of the later stages
 cd "$root"
 synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/config.mk constraints/$level.*
-              flow/platform/make_platform.sh flow/common/run_stage.sh)
+              flow/platform/make_platform.sh)
 if [[ $level == wcc_top ]]; then
   synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib build/views/wcc_slice_latency.txt flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
 fi
@@ -57,13 +63,14 @@ synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
 arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)
 
 # Hash the layout scripts that a stage reads
-# A script whose name begins with a later stage's name (cts_, grt_, route_, finish_) is read
+# A script whose name begins with a later stage's name (cts_, grt_, route_, eco_, finish_) is read
 # from that stage on, so a change to it keeps the earlier stages.
-late_stages=(cts grt route finish)
+late_stages=(cts grt route eco finish)
 layout_hash_for() {
   local stage=$1 file name later counted=() skip
   for file in flow/$level/* flow/common/*; do
     name=$(basename "$file")
+    [[ $name == run_stage.sh ]] && continue
     skip=0
     for later in "${late_stages[@]}"; do
       [[ $name == "${later}_"* ]] || continue
@@ -87,6 +94,10 @@ for stage in "${stages[@]}"; do
   key=$(printf '%s %s %s\n' "$previous" "$inputs" "$stage" | sha256sum | cut -c1-64)
   if [[ $rebuild == 0 && -f $stamps/$stage && $(cat "$stamps/$stage") == "$key" && -f $results/${outputs[$stage]} ]]; then
     echo "run_stage: $level $stage is up to date"
+  elif [[ $adopt == 1 ]]; then
+    [[ -f $results/${outputs[$stage]} ]] || { echo "run_stage: cannot adopt $level $stage without ${outputs[$stage]}"; exit 1; }
+    echo "$key" > "$stamps/$stage"
+    echo "run_stage: $level $stage adopted"
   else
     rebuild=1
     # forget this stage and every later one
@@ -99,11 +110,27 @@ for stage in "${stages[@]}"; do
     echo "run_stage: $level $stage started $(date +%T), log $log"
     start=$SECONDS
     # shellcheck disable=SC2086
-    if ! make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" "$@" ${steps[$stage]} > "$log" 2>&1; then
+    # Run a level's timing ECO on the routed database, or pass the database on without one
+    extra=()
+    if [[ $stage == eco ]]; then
+      if [[ -f $root/flow/$level/eco_timing.tcl ]]; then
+        extra=(RUN_SCRIPT="$root/flow/$level/eco_timing.tcl" RUN_LOG_NAME_STEM=eco)
+      else
+        cp "$results/5_route_routed.odb" "$results/5_route.odb"
+        echo "$key" > "$stamps/$stage"
+        echo "run_stage: $level $stage has no script, the routed database goes on unchanged"
+        previous=$key
+        [[ $stage == "$target" ]] && break
+        continue
+      fi
+    fi
+    if ! make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" "$@" "${extra[@]}" ${steps[$stage]} > "$log" 2>&1; then
       tail -n 30 "$log"
       echo "run_stage: $level $stage FAILED after $((SECONDS - start)) s"
       exit 1
     fi
+    # Keep the routed database, which the timing ECO reads
+    [[ $stage == route ]] && cp "$results/5_route.odb" "$results/5_route_routed.odb"
     [[ -f $results/${outputs[$stage]} ]] || { echo "run_stage: $level $stage left no ${outputs[$stage]}"; exit 1; }
     echo "$key" > "$stamps/$stage"
     echo "run_stage: $level $stage done in $((SECONDS - start)) s"

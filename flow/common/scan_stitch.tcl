@@ -67,6 +67,17 @@ proc scan_clock_group { iterm } {
   return free
 }
 
+# Place a port buffer beside a port, from one net to another
+proc scan_port_buffer { name bterm input output } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+}
+
 # Read the chains
 set chain_clock [dict create]
 foreach entry $::env(WCC_SCAN_CHAINS) {
@@ -134,12 +145,15 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
       utl::error FLW 913 "scan stitch: no port scan_in\[$index\] or scan_out\[$index\]"
     }
 
-    # Give scan_in its own net if synthesis left it open
-    set previous [$scan_in getNet]
-    if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-      $scan_in connect $previous
+    # Give scan_in its own net if synthesis left it open, and a port buffer
+    # The port buffers were placed before the chains existed, so the chains bring their own.
+    set port_net [$scan_in getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $port_net
     }
+    set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+    scan_port_buffer "scan_in_buffer$index" $scan_in $port_net $previous
 
     # Link the flops of the chain
     foreach flop $chain {
@@ -152,10 +166,12 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
       }
     }
 
-    # Move scan_out from its tie to the end of the chain
+    # Move scan_out from its tie to a port buffer at the end of the chain
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port\[$index\]"]
+    $scan_out connect $port_net
+    scan_port_buffer "scan_out_buffer$index" $scan_out $previous $port_net
     if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
       set loads 0
       set ties {}

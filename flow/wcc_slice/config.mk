@@ -11,7 +11,7 @@ export WORK_HOME ?= $(WCC_ROOT)/build/flow/wcc_slice
 export VERILOG_FILES = $(addprefix $(WCC_ROOT)/,$(shell python3 -c \
   'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(WCC_ROOT)/designs/wcc_slice.json))
-export SDC_FILE = $(WCC_ROOT)/constraints/wcc_slice.func.sdc
+export SDC_FILE = $(WCC_ROOT)/constraints/wcc_slice.flow.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -65,5 +65,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export WCC_SLICE_SDC = $(SDC_FILE)
 
 # Repair
-# Hold inside the slice reads a few ps worse when both levels are timed flat.
+# Hold inside the slice reads a few ps worse when both levels are timed flat. Setup lost
+# 11.7 ps from global to detailed routing in slice-route-1, so the repairs keep 10 ps.
 export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
+# ASAP7's technology LEF has no antenna rules, so the repair rounds after global and
+# detailed routing find nothing and only cost time.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
-# The fakeregfile supply pins are M4 rails across the macro. The core's M5 straps run over
-# them and take vias down to each rail.
+# The fakeregfile supply pins are M4 rails across the macro. An 8.36 um macro lies under only
+# one or two of the core's M5 straps, and the tag macro dropped 7.4 mV (1.17%) through them in
+# slice-route-1, so each macro gets M5 straps of its own every 1.35 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
