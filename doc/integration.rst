@@ -15,10 +15,13 @@ budgets.
 Views
 =====
 
-The views below are built in a later stage of the project and are not
-built yet (see Make targets). The slice's abstract and Liberty views written
-by ``make slice-views`` come from the placed slice and serve only the top's
-own flow.
+``make views`` collects the views below in ``build/handoff/``, one folder a
+level, from the final layouts. The slice's abstract and Liberty views are
+written from the routed slice with its extracted parasitics, each corner in a
+session of its own, from constraints without driving cells, so that no arc
+carries the driver of a port. ``make slice-views`` writes the same views from
+the placed slice, with the clock tree's arcs taken out, for the top's flow
+before the slice is routed.
 
 .. list-table::
    :header-rows: 1
@@ -241,16 +244,33 @@ given.
    * - ``make slice-views``
      - writes the slice's abstract LEF and a Liberty view for each corner
        from the placed slice, for the top's flow
+   * - ``make slice-views-final``
+     - writes the slice's abstract LEF, a Liberty view for each corner, its
+       GDS and its mean register clock arrival from the routed slice, for
+       the top
    * - ``make top-synth``, ``make top-place``
      - runs the top flow on the slice views through synthesis, or through
        placement with a layout picture
+   * - ``make top-cts``, ``make top-route``, ``make top-final``
+     - runs the top flow through the clock tree, routing, or to GDS
+   * - ``make top-power-sources``
+     - writes the bump feed points of the top's IR-drop analysis
+       (``signoff/wcc_top.sources.toml``)
+   * - ``make views``
+     - collects the hand-off views of both levels in ``build/handoff/``
+   * - ``make signoff``
+     - rebuilds both levels to GDS, runs the whole sign-off at the slice and
+       then at the top, and the project's own checks
+       (``scripts/signoff_all.sh``)
+   * - ``make scan-sim``, ``make flat-timing``, ``make clock-latency``,
+       ``make xcheck``
+     - the project's own checks, one at a time
    * - ``make early``
      - runs the early sign-off on the slice after global placement and on
        the top's synthesized netlist
    * - ``make ci``
      - runs what CI runs (``scripts/ci.sh``)
 
-The top's flow stops at placement so far. The hand-off views, ``make
-signoff`` (every level rebuilt from a clean checkout to GDS, then the
-sign-off and the project's own checks) and ``make views`` come in a later
-stage of the project and are not in the Makefile yet.
+A flow stage is run again when the content of its inputs has changed, not
+their dates, so a fresh checkout rebuilds only what it lacks. The stages keep
+their logs beside the results, under ``build/flow/LEVEL/``.

@@ -1,0 +1,36 @@
+name,figure,value
+wcc_slice,bench_cycles,2059
+wcc_slice,bench_empty_flush_ack_cycles,10
+wcc_slice,bench_flush_queue_depth,8
+wcc_slice,bench_flush_reads_share_cycles,94
+wcc_slice,bench_flush_reads_share_window_stalls,4
+wcc_slice,bench_flush_under_load_cycles,30
+wcc_slice,bench_full_line_latency_cycles,8
+wcc_slice,bench_hclk_reset_to_snapshot_cycles,8
+wcc_slice,bench_hreadyout_rise_cycles,2
+wcc_slice,bench_markers_release_to_last_ack_cycles,46
+wcc_slice,bench_max_ack_latency_cycles,1599
+wcc_slice,bench_mclk_reset_length_cycles,71
+wcc_slice,bench_mrst_release_to_write_cycles,15
+wcc_slice,bench_partial_drains,6530
+wcc_slice,bench_settings_busy_reads,4
+wcc_slice,bench_settings_transfer_hclk_cycles,5
+wcc_slice,bench_slice_writes_per_kcycle,1000
+wcc_slice,bench_slice_writes_per_kcycle_window_end_ns,1405
+wcc_slice,bench_slice_writes_per_kcycle_window_start_ns,263
+wcc_slice,bench_writes_in_100_cycles_after_flush,93
+wcc_slice,bench_writes_per_kcycle,2000
+wcc_slice,bench_writes_per_kcycle_window_end_ns,1405
+wcc_slice,bench_writes_per_kcycle_window_start_ns,263
+wcc_slice,cell_area_um2,3887.55
+wcc_slice,core_area_um2,11908.2
+wcc_slice,die_area_um2,12394
+wcc_slice,excepted_endpoints,0
+wcc_slice,exceptions,2
+wcc_slice,hold_slack_ns,-0.000307
+wcc_slice,period_ns,1.142
+wcc_slice,power_mw,76.3305
+wcc_slice,setup_slack_ns,-0.011582
+wcc_slice,synth_cells,22944
+wcc_slice,timed_endpoints,25362
+wcc_slice,wire_length_um,228386

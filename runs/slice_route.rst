@@ -1,0 +1,95 @@
+Slice to GDS
+============
+
+slice-route-1
+-------------
+
+The slice was taken from synthesis to GDS with ``make slice-final`` at 6 threads, on the clock
+tree of slice-cts-2 (see the slice clock tree record). Global routing found no overflow and
+left setup at +0.11 ps. Detailed routing converged in eight iterations and took 49 minutes,
+and the whole route stage 67 minutes, because the antenna rounds ran although ASAP7 has no
+antenna rules::
+
+    [INFO DRT-0199]   Number of violations = 8597.
+    [INFO DRT-0199]   Number of violations = 1116.
+    [INFO DRT-0199]   Number of violations = 675.
+    [INFO DRT-0199]   Number of violations = 14.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 2940 seconds: detailed_route ...
+
+The final report read setup at -11.58 ps and TNS at -79.2 ps at SS against the extracted
+wires, on the path from ``u_line_state.set_select[53]`` into the tag macro's write enable.
+
+.. image:: pictures/wcc_slice_final.png
+   :width: 300
+
+Whole sign-off of slice-route-1
+-------------------------------
+
+``signoff run signoff/wcc_slice.toml`` ran every check in both modes in about 10 minutes::
+
+    FAIL  electrical   6 of 13 items passed
+    FAIL  slack        33 of 36 items passed
+    FAIL  gatesim      0 of 16 items passed
+    FAIL  ir           0 of 2 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL wcc_slice (not signed off): 23 passed; failed: gatesim, ir, slack, electrical, record
+
+Lock, placement, size, grid, structure, macros, design, crossings, parasitics, corners,
+equivalence, LVS, routing, coverage, exceptions, clocks, constrained, sdc, bench, rtl, drc,
+power and mutants passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure
+     - Figure
+     - Cause
+     - Fix
+   * - slack, setup func SS
+     - -11.6 ps, 15 endpoints, -79.2 ps in all
+     - the wires cost 11.7 ps over the global route's estimate, and the repairs kept no setup
+       margin
+     - repairs keep 10 ps of setup (``SETUP_SLACK_MARGIN``)
+   * - slack, hold func and shift FF
+     - -0.3 ps, 2 endpoints (``wr_data[240]``)
+     - extracted input wire shorter than estimated
+     - the same margin change. A timing ECO on the routed database was tried and is not in the
+       flow (below)
+   * - electrical, slew
+     - 5,404 pins, up to 110 ns, all on ``scan_en``
+     - the flow held ``scan_en`` at 0 by case analysis, so nothing buffered its net
+     - the flow times a copy of the functional constraints with ``scan_en`` free and a second
+       cycle for it (``constraints/wcc_slice.flow.sdc``)
+   * - electrical, port buffers
+     - ``scan_in[2]``, ``scan_out[0]`` to ``scan_out[3]``
+     - the chains were stitched after the port buffers were placed and bypassed them
+     - the stitch places a port buffer at each end of every chain
+   * - gatesim
+     - 16 of 16 runs, from random and all-ones starts
+     - the bench began with both resets low, so the reset synchronizers saw no falling edge
+       and held their random state for a cycle, and an assertion in ``u_tap4`` fired
+     - the bench drops both resets just after time zero. gatesim then passed 16 of 16
+       (``signoff run --only lock,design,bench,gatesim``)
+   * - ir
+     - 1.17% (VDD), 1.14% (VSS) at the tag macro, limit 1%
+     - an 8.36 um macro lies under only one or two of the core's M5 straps
+     - each macro gets M5 straps of its own every 1.35 um
+   * - record
+     -
+     - no row in ``runs/signoff.csv`` yet
+     - run again with ``--record``
+
+Other figures of that run: 22,944 cells after synthesis, 3,887.6 um2 of cells, 228,390 um of
+signal wire, 76.3 mW at SS on the workload, and clock checks passed in both modes.
+
+Timing ECO trial
+----------------
+
+A script for a timing ECO on the routed database (extract, repair with every other cell
+locked, route the changed nets) repaired the misses in its estimate (setup +7.6 ps, hold
++6.0 ps with 45 hold buffers and 2 resized cells). Its detailed routing then reported
+352,298 violations at 30% of the first pass, with and without the wires of the 249 changed
+nets taken off, and was stopped both times. The flow's ``eco`` stage therefore passes the
+routed database on unchanged, and the misses are fixed by the margins above instead.
