@@ -69,3 +69,63 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      - 4,189
      - `top placement <top_place.rst>`_
+   * - slice-cts-1
+     - wcc_slice
+     - clock tree
+     - +2.2
+     - 0
+     - +6.0
+     -
+     -
+     -
+     - `slice clock tree <slice_clock_tree.rst>`_
+   * - slice-cts-2
+     - wcc_slice
+     - global route
+     - +0.1
+     - 0
+     - +6.0
+     - 0
+     -
+     -
+     - `slice clock tree <slice_clock_tree.rst>`_
+   * - slice-route-1
+     - wcc_slice
+     - GDS, whole sign-off
+     - -11.6
+     - -79.2
+     - -0.3
+     - 0
+     - 0
+     - 3,888
+     - `slice to GDS <slice_route.rst>`_
+   * - slice-route-2
+     - wcc_slice
+     - GDS, whole sign-off
+     - -11.0
+     - -11.0
+     - +0.6
+     - 0
+     - 0
+     - 3,929
+     - `slice to GDS <slice_route.rst>`_
+   * - top-cts-1
+     - wcc_top
+     - detailed route, stopped
+     - +8.0
+     - 0
+     - -0.3
+     - 0
+     -
+     -
+     - `top clock tree <top_clock_tree.rst>`_
+   * - top-cts-2
+     - wcc_top
+     - clock tree
+     - +2.3
+     - 0
+     - -1.1
+     -
+     -
+     -
+     - `top clock tree <top_clock_tree.rst>`_

@@ -93,3 +93,62 @@ locked, route the changed nets) repaired the misses in its estimate (setup +7.6 
 352,298 violations at 30% of the first pass, with and without the wires of the 249 changed
 nets taken off, and was stopped both times. The flow's ``eco`` stage therefore passes the
 routed database on unchanged, and the misses are fixed by the margins above instead.
+
+slice-route-2
+-------------
+
+The fixes above were run from an empty build folder with the committed flow
+(``flow/common/run_stage.sh wcc_slice finish`` at 6 threads, in a second work folder so that
+the top kept the first slice's views). The tree step now repaired to a 10 ps setup margin with
+``scan_en`` buffered (1,395 hold buffers, setup +10.6 ps), global routing added 238 hold
+buffers, and detailed routing converged in five iterations in about 25 minutes, against 49
+for slice-route-1::
+
+    [INFO DRT-0199]   Number of violations = 8017.
+    [INFO DRT-0199]   Number of violations = 1047.
+    [INFO DRT-0199]   Number of violations = 640.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its whole sign-off (``signoff run signoff/wcc_slice.toml -D results=...``) failed three checks,
+with the gatesim, IR and hold failures of slice-route-1 gone::
+
+    FAIL  electrical   7 of 14 items passed
+    FAIL  slack        35 of 37 items passed
+    FAIL  ir           2 of 3 items passed    (only the pending row, which no longer fails)
+    SIGNOFF FAIL wcc_slice (not signed off): 25 passed; failed: ir, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-1
+     - slice-route-2
+   * - Setup WNS, func SS (ps)
+     - -11.6 (15 endpoints)
+     - -11.0 (1 endpoint)
+   * - Hold WNS, FF (ps)
+     - -0.3
+     - +0.6
+   * - Slew over the limit
+     - 5,404 pins, up to 110 ns (``scan_en``)
+     - 33 pins, up to 0.347 ns against 0.32 ns
+   * - Port buffers
+     - 5 scan ports without one
+     - all buffered
+   * - IR drop, VDD
+     - 1.17%
+     - under 1%
+   * - Hold buffers
+     - 1,304
+     - 1,633
+   * - Cell area (um2)
+     - 3,887.6
+     - 3,928.7
+   * - Detailed routing (minutes, 6 threads)
+     - 49
+     - 25
+
+The remaining setup miss is again the path from ``u_line_state.set_select`` into the tag
+macro's write enable, whose macro is clocked about 35 ps ahead of the flops. The top was not
+rebuilt on this slice in the same session, so the top's runs use slice-route-1.
