@@ -93,3 +93,7 @@ export MAX_ROUTING_LAYER = M7
 # The trunk's delay was derived for M6 and M7, and its timing estimate uses them
 # (layer_rc.tcl), so clock nets stay on M5 and above.
 export MIN_CLK_ROUTING_LAYER = M5
+# ASAP7's technology LEF has no antenna rules, so the repair rounds after global and
+# detailed routing find nothing and only cost time.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
