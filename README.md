@@ -8,76 +8,89 @@ read-modify-write. A flush-ordering queue acknowledges each query-sync flush onc
 write to its buffer has left the block. Register access is by AHB-Lite. The block is built in
 ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
-![Top level after placement: eight slices in a row, the crossbar band along the north edge](runs/pictures/wcc_top_place.png)
+![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_final.png)
 
-**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS and the whole
-sign-off run have not been done yet, so most targets below are still open.
+**Status: not signed off.** The slice has been taken to GDS twice and through the whole sign-off in both modes; the second pass (slice-route-2) fails only on 11.0 ps of setup on one endpoint and on 33 pins up to 7% over the slew limit. The top has its clock tree and was in detailed routing on the first slice's views when this was written, so it has no GDS and no whole sign-off run yet, and `make signoff` has not been run to its end. The open items are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
-Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst); the runs were made on the
-RTL of the commit that adds this table, except slice-place-2, which predates the change of
-FLUSH_DEPTH (a top-level parameter that does not reach the slice). "Placed" figures use ideal
-clocks and placement parasitics.
+Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
+*estimate* rest on the macros' typical-only timing views or on placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +48.4 ps slack, placed | slice-place-2 |
-| mclk setup, top | 1,142 ps at SS | +6.1 ps slack, placed, on slice views from before the slice's clock tree (estimate) | top-place-2 |
-| hclk setup | 2,500 ps at SS, 75 ps uncertainty | met, placed | top-place-2 |
-| Hold at FF | 8 ps uncertainty | not repaired before the clock tree (-6.5 ps slice, -9.0 ps top) | slice-place-2, top-place-2 |
-| Insertion delay and skew | at most 595 ps and 100 ps across both levels | not built yet | |
-| SLVT instances | 0 in every netlist | 0 of 27,576 cells (slice, placed), 0 of 39,370 (top, placed) | slice-place-2, top-place-2 |
-| Slice size | 22,000 cells (estimate) | 22,954 cells from synthesis, 5,380 flops | slice-place-2 |
-| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers, 5,252 flops) at FLUSH_DEPTH 8, nearest the estimate; 19,826 at 16 | top-place-2, synthesis |
-| Slice utilization | 54% starting | 54.6% placed, die 91.26 x 135.81 um | slice-place-2 |
-| Top outline | near 4.5:1 | 817.68 x 181.71 um (4.5:1) | top-place-2 |
+| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | -11.0 ps, 1 endpoint into the tag macro (-11.6 ps, 15 endpoints in slice-route-1) | slice-route-2 |
+| Hold at FF, slice | 8 ps uncertainty | +0.6 ps, 1,633 hold buffers | slice-route-2 |
+| mclk setup and hold, top | as above | setup +2.3 ps, hold -1.1 ps at FF after the tree, before routing (estimate) | top-cts-2 |
+| Insertion delay | at most 595 ps across both levels | about 611 ps late at SS (trunk 367 ps to the slice pins, 244 ps inside), after the top's tree, before routing (estimate); missed | top-cts-2 |
+| Skew across both levels | at most 100 ps | the top's band groups within 25 ps of each other nominal, before routing (estimate); the spread inside the slice and the flat measurement on the final layouts are not made yet | top-cts-2 |
+| SLVT instances | 0 in every netlist | 0 of 22,944 (slice synthesis), 0 of 66,007 and 66,590 (routed slices, fill included) | slice-route-1, slice-route-2 |
+| Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-1 |
+| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers) at FLUSH_DEPTH 8 | top-place-2 |
+| Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
+| Top outline | near 4.5:1 | die 817.68 x 181.71 um (4.5:1), core 816.60 x 180.63 um | top-place-2 |
 | Writes to different slices | 2,000 per 1,000 cycles | 2,000 | bench, +test=workload |
 | Writes to one slice | 1,000 per 1,000 cycles | 1,000 | bench, +test=slice_workload |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
-| Static IR drop | 1% slice, 2% top | not measured yet | |
-| Routing layers | slice M1 to M6, top to M7, M8 and M9 supply only | set in both flows and held by the floorplan check | slice-place-2 |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
+| Static IR drop, slice | 1% | under 1% (1.17% in slice-route-1) | slice-route-2 |
+| Static IR drop, top | 2%, fed at the bumps | not measured yet | |
+| Slice power | | 76.3 mW at SS on the workload, macros at 2.5 and 1.5 mW (estimate) | slice-route-2 |
+| Routing | slice M1 to M6, top to M7, M8 and M9 supply only | slice routed on M2 to M6 with no violation, DRC and LVS passed | slice-route-2 |
+| Scan | every chain shifts | 4 chains of 1,345 flops pass on the routed slice's netlist | slice-route-1 |
 
 ## Using the repository
 
-The project needs the machine's OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and
-the installed sign-off command `signoff`, which is the project's sign-off. Build output goes to
-`build/`.
+The project needs the machine's OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus
+Verilog, KLayout and the installed sign-off command `signoff`, which is the project's sign-off.
+Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what continuous integration runs (`.ci/run` installs what it needs and calls it) |
 | `make bench` | the testbench on the RTL at both levels, with the locked limits and design rules |
 | `make model` | the reference model's self-check and the two Murphi models (outside CI, needs the package `rumur`) |
-| `make slice-place` | the slice through placement, with its report, Vt census, floorplan check and picture |
-| `make early` | signoff's early checks of constraints and taps on both levels |
+| `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views, `make slice-views-final`) |
+| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff` at the slice and the top, and the project's own checks |
+| `make scan-sim`, `make flat-timing`, `make clock-latency`, `make xcheck` | the project's own checks one at a time |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench`
-at the slice, the slice flow through placement, the Vt census and the floorplan check on that
-database, the slice views and the top's synthesis, and `signoff run --early` on the placed slice
-and on the top's netlist. It ends with a line `N passed, M failed`.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at the top and
+`lock,design,bench,coverage` at the slice, the four-state check, the slice flow through
+placement, the Vt census and the floorplan check on that database, the slice views and the
+top's synthesis, and `signoff run --early` on the placed slice and on the top's netlist. It
+ends with a line `N passed, M failed`.
+
+The RTL is frozen at commit `84bb88a`. Both outlines at freeze are given in the specification,
+section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.68 x 181.71 um.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the project's models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, the four-state check and the scan shift simulation |
 | `tests/cases/` | directed cases written by `model/gen_cases.py` |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC for each level and mode |
+| `constraints/` | SDC for each level and mode, and the slice's flow constraints |
 | `flow/` | the run-time platform script, the ORFS settings and Tcl hooks of both levels |
-| `scripts/` | Vt census, floorplan check and the CI script |
-| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | Vt census, floorplan check, flat timing, clock latency, scan shift, four-state check, CI and sign-off drivers |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## What is open
 
-- Clock trees at both levels, the mclk trunk, routing, GDS, hand-off views and `make signoff`
-  are not built yet. The whole sign-off run has not been made at either level.
-- Hold is not repaired yet, and shift-mode hold is left to the repair after the clock tree.
-- Coverage is not measured yet.
+- The top has no routed layout or GDS yet, so the top's whole sign-off, the flat timing, the
+  clock latency measurement across both levels, the top's scan shift and the top's IR drop at
+  the bumps have not been run. `make signoff` rebuilds everything from a clean checkout; it
+  takes about three and a half hours at the pinned thread counts and was not run to its end.
+- The insertion delay misses the 595 ps cap by about 16 ps late at the mean and more at the
+  latest register (estimate). The trunk takes 343 ps nominal where 325 ps was planned.
+- The slice misses setup by 11.0 ps on the path into the tag macro's write enable, and 33 pins
+  exceed the 0.32 ns slew limit by up to 7%.
+- A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
+  `eco` stage passes the routed database on unchanged.
 - Writes that each evict a line run at about 2 writes in 5 cycles per slice, because every write
   reserves a victim entry for two cycles and there are two entries. The stated rate of one write
   per cycle holds for writes that do not evict. This is listed in the design review.
