@@ -57,7 +57,7 @@ cd "$root"
 synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/config.mk constraints/$level.*
               flow/platform/make_platform.sh)
 if [[ $level == wcc_top ]]; then
-  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib build/views/wcc_slice_latency.txt flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
+  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
 fi
 synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
 arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)
@@ -84,6 +84,12 @@ layout_hash_for() {
     done
     [[ $skip == 0 ]] && counted+=("$root/$file")
   done
+
+  # The top's tree is balanced to the slice's register arrival, which only a slice view
+  # written after the slice's tree gives
+  if [[ $level == wcc_top && $stage != floorplan && $stage != gpl && $stage != place ]]; then
+    counted+=("$root/build/views/wcc_slice_latency.txt")
+  fi
   hash_files "${counted[@]}"
 }
 

@@ -29,6 +29,7 @@ case $VIEW_MODE in
 esac
 export PLATFORM_DIR=$root/build/platform/asap7
 mkdir -p "$VIEW_DIR"
+rm -f "$VIEW_DIR/wcc_slice_latency.txt"
 
 # Write each corner in its own session
 for corner in slow fast typical; do
