@@ -129,3 +129,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      -
      - `top clock tree <top_clock_tree.rst>`_
+   * - top-route-1
+     - wcc_top
+     - detailed route, not converged
+     -
+     -
+     -
+     - 0
+     - 2,426 (third pass)
+     -
+     - `top routing <top_route.rst>`_
