@@ -66,9 +66,12 @@ export WCC_SLICE_SDC = $(SDC_FILE)
 
 # Repair
 # Hold inside the slice reads a few ps worse when both levels are timed flat. Setup lost
-# 11.7 ps from global to detailed routing in slice-route-1, so the repairs keep 10 ps.
+# 11.7 ps from global to detailed routing in slice-route-1 and 21 ps on one path into the
+# tag macro in slice-route-2, so the repairs keep 20 ps. The extracted wires also took 33
+# pins up to 8% over the slew limit in slice-route-2, so repair_design keeps 20% in hand.
 export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 # ASAP7's technology LEF has no antenna rules, so the repair rounds after global and
