@@ -139,3 +139,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 2,426 (third pass)
      -
      - `top routing <top_route.rst>`_
+   * - slice-route-3
+     - wcc_slice
+     - GDS, whole sign-off
+     - +6.5
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 3,924
+     - `slice to GDS <slice_route.rst>`_

@@ -22,15 +22,15 @@ wcc_slice,bench_writes_in_100_cycles_after_flush,93
 wcc_slice,bench_writes_per_kcycle,2000
 wcc_slice,bench_writes_per_kcycle_window_end_ns,1405
 wcc_slice,bench_writes_per_kcycle_window_start_ns,263
-wcc_slice,cell_area_um2,3887.55
+wcc_slice,cell_area_um2,3923.67
 wcc_slice,core_area_um2,11908.2
 wcc_slice,die_area_um2,12394
 wcc_slice,excepted_endpoints,0
 wcc_slice,exceptions,2
-wcc_slice,hold_slack_ns,-0.000307
+wcc_slice,hold_slack_ns,-0.000425
 wcc_slice,period_ns,1.142
-wcc_slice,power_mw,76.3305
-wcc_slice,setup_slack_ns,-0.011582
+wcc_slice,power_mw,76.334
+wcc_slice,setup_slack_ns,0.006525
 wcc_slice,synth_cells,22944
 wcc_slice,timed_endpoints,25362
-wcc_slice,wire_length_um,228386
+wcc_slice,wire_length_um,235193

@@ -21,9 +21,6 @@ antenna rules::
 The final report read setup at -11.58 ps and TNS at -79.2 ps at SS against the extracted
 wires, on the path from ``u_line_state.set_select[53]`` into the tag macro's write enable.
 
-.. image:: pictures/wcc_slice_final.png
-   :width: 300
-
 Whole sign-off of slice-route-1
 -------------------------------
 
@@ -152,3 +149,53 @@ with the gatesim, IR and hold failures of slice-route-1 gone::
 The remaining setup miss is again the path from ``u_line_state.set_select`` into the tag
 macro's write enable, whose macro is clocked about 35 ps ahead of the flops. The top was not
 rebuilt on this slice in the same session, so the top's runs use slice-route-1.
+
+slice-route-3
+-------------
+
+The repairs then kept 20 ps of setup and 20% of the slew limit, again from an empty build
+folder with the committed flow at 6 threads. The tree step left setup at +22.0 ps with 1,319
+hold buffers, global routing added 172, and detailed routing converged in six iterations. The
+final report read +6.5 ps of setup. Its whole sign-off, which wrote ``runs/signoff.csv``::
+
+    FAIL  electrical   13 of 15 items passed    (only pending rows that no longer fail)
+    FAIL  slack        34 of 37 items passed
+    OPEN  ir           1 of 2 items passed
+    SIGNOFF FAIL wcc_slice (not signed off): 24 passed; failed: slack, electrical; open: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-2
+     - slice-route-3
+   * - Setup WNS, func SS (ps)
+     - -11.0
+     - +6.5
+   * - Hold WNS, FF (ps)
+     - +0.6
+     - -0.4 (2 scan-path endpoints)
+   * - Slew over the limit
+     - 33 pins
+     - none
+   * - IR drop, VDD
+     - under 1%
+     - 1.07% at the clock buffer ``clkbuf_2_2_0_clock_free``
+   * - Hold buffers
+     - 1,633
+     - 1,491
+   * - Cell area (um2)
+     - 3,928.7
+     - 3,923.7
+   * - Power at SS on the workload (mW)
+     - 76.3
+     - 76.3
+
+The scan shift simulation passed on its netlist (4 chains of 1,345 flops), and the Vt census
+found no SLVT among its 22,944 synthesized and 66,424 placed cells, fill included. Its database
+is the one that ``signoff/wcc_slice.toml`` now reads. The hold miss sits on a scan path whose
+wires came out shorter than estimated, and the drop at one BUFx24 of the tree is local to it.
+Neither was worked on further in this session.
+
+.. image:: pictures/wcc_slice_final.png
+   :width: 300

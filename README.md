@@ -10,7 +10,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_final.png)
 
-**Status: not signed off.** The slice has been taken to GDS twice and through the whole sign-off in both modes; the second pass (slice-route-2) fails only on 11.0 ps of setup on one endpoint and on 33 pins up to 7% over the slew limit. The top has its clock tree and was in detailed routing on the first slice's views when this was written, so it has no GDS and no whole sign-off run yet, and `make signoff` has not been run to its end. The open items are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice has been taken to GDS three times, each with the whole sign-off in both modes; the third pass (slice-route-3) fails only on 0.4 ps of hold at FF on two scan-path endpoints and on 1.07% of IR drop at one clock buffer against 1%. The top has its clock tree and was in detailed routing on the first slice's views when this was written, so it has no GDS and no whole sign-off run yet, and `make signoff` has not been run to its end. The open items are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
@@ -19,12 +19,12 @@ Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures m
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | -11.0 ps, 1 endpoint into the tag macro (-11.6 ps, 15 endpoints in slice-route-1) | slice-route-2 |
-| Hold at FF, slice | 8 ps uncertainty | +0.6 ps, 1,633 hold buffers | slice-route-2 |
+| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +6.5 ps | slice-route-3 |
+| Hold at FF, slice | 8 ps uncertainty | -0.4 ps on 2 scan-path endpoints, 1,491 hold buffers | slice-route-3 |
 | mclk setup and hold, top | as above | setup +2.3 ps, hold -1.1 ps at FF after the tree, before routing (estimate) | top-cts-2 |
 | Insertion delay | at most 595 ps across both levels | about 611 ps late at SS (trunk 367 ps to the slice pins, 244 ps inside), after the top's tree, before routing (estimate); missed | top-cts-2 |
 | Skew across both levels | at most 100 ps | the top's band groups within 25 ps of each other nominal, before routing (estimate); the spread inside the slice and the flat measurement on the final layouts are not made yet | top-cts-2 |
-| SLVT instances | 0 in every netlist | 0 of 22,944 (slice synthesis), 0 of 66,007 and 66,590 (routed slices, fill included) | slice-route-1, slice-route-2 |
+| SLVT instances | 0 in every netlist | 0 of 22,944 (slice synthesis), 0 of 66,424 (routed slice, fill included) | slice-route-3 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-1 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers) at FLUSH_DEPTH 8 | top-place-2 |
 | Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
@@ -33,11 +33,11 @@ Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures m
 | Writes to one slice | 1,000 per 1,000 cycles | 1,000 | bench, +test=slice_workload |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
-| Static IR drop, slice | 1% | under 1% (1.17% in slice-route-1) | slice-route-2 |
+| Static IR drop, slice | 1% | 1.07% on VDD at one clock buffer (under 1% in slice-route-2) | slice-route-3 |
 | Static IR drop, top | 2%, fed at the bumps | not measured yet | |
-| Slice power | | 76.3 mW at SS on the workload, macros at 2.5 and 1.5 mW (estimate) | slice-route-2 |
-| Routing | slice M1 to M6, top to M7, M8 and M9 supply only | slice routed on M2 to M6 with no violation, DRC and LVS passed | slice-route-2 |
-| Scan | every chain shifts | 4 chains of 1,345 flops pass on the routed slice's netlist | slice-route-1 |
+| Slice power | | 76.3 mW at SS on the workload, macros at 2.5 and 1.5 mW (estimate) | slice-route-3 |
+| Routing | slice M1 to M6, top to M7, M8 and M9 supply only | slice routed on M2 to M6 with no violation, DRC and LVS passed | slice-route-3 |
+| Scan | every chain shifts | 4 chains of 1,345 flops pass on the routed slice's netlist | slice-route-3 |
 
 ## Using the repository
 
@@ -87,8 +87,8 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   takes about three and a half hours at the pinned thread counts and was not run to its end.
 - The insertion delay misses the 595 ps cap by about 16 ps late at the mean and more at the
   latest register (estimate). The trunk takes 343 ps nominal where 325 ps was planned.
-- The slice misses setup by 11.0 ps on the path into the tag macro's write enable, and 33 pins
-  exceed the 0.32 ns slew limit by up to 7%.
+- The slice misses hold by 0.4 ps on two scan-path endpoints at FF and IR drop by 0.07% at one
+  clock buffer (slice-route-3). The top's runs use the views of slice-route-1.
 - A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
   `eco` stage passes the routed database on unchanged.
 - Writes that each evict a line run at about 2 writes in 5 cycles per slice, because every write
