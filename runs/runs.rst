@@ -136,7 +136,7 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      -
      -
      - 0
-     - 2,426 (third pass)
+     - 45 (eighth pass)
      -
      - `top routing <top_route.rst>`_
    * - slice-route-3

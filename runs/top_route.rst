@@ -14,8 +14,12 @@ Detailed routing has been far slower than the slice's::
     [INFO DRT-0199]   Number of violations = 16250.      (about 45 minutes)
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 2642.       (about 50 minutes)
-    [INFO DRT-0195] Start 2nd optimization iteration.
-        Completing 40% with 2426 violations.
+    [INFO DRT-0199]   Number of violations = 2235.
+    [INFO DRT-0199]   Number of violations = 205.
+    [INFO DRT-0199]   Number of violations = 72.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 45.
+    [INFO DRT-0199]   Number of violations = 45.
 
 It had not converged when this record was written, so the top has no GDS yet, and its whole
 sign-off, the flat timing across both levels, the clock latency measurement, the top's scan
