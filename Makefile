@@ -7,6 +7,9 @@ SHELL := /bin/bash
 # Thread count
 # Runs repeat exactly only at a fixed count, so it is pinned here.
 NUM_CORES ?= 6
+# The top's detailed routing took about 45 minutes a pass at 4 threads in top-route-1, so its
+# stages run at 8, a count that stays fixed so that its runs repeat.
+TOP_CORES ?= 8
 
 # Flow settings shared by both levels
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS after reading the design's
@@ -92,31 +95,31 @@ slice-views-final: slice-final
 # Top flow on the slice views
 .PHONY: top-synth top-place
 top-synth: platform
-	$(STAGE) wcc_top synth NUM_CORES=4
+	$(STAGE) wcc_top synth NUM_CORES=$(TOP_CORES)
 top-place: platform
-	$(STAGE) wcc_top place NUM_CORES=4
+	$(STAGE) wcc_top place NUM_CORES=$(TOP_CORES)
 	$(MAKE) top-place-checks
 
 .PHONY: top-cts top-route top-final
 top-cts: platform
-	$(STAGE) wcc_top cts NUM_CORES=4
+	$(STAGE) wcc_top cts NUM_CORES=$(TOP_CORES)
 top-route: platform
-	$(STAGE) wcc_top route NUM_CORES=4
+	$(STAGE) wcc_top route NUM_CORES=$(TOP_CORES)
 top-final: platform
-	$(STAGE) wcc_top finish NUM_CORES=4
+	$(STAGE) wcc_top finish NUM_CORES=$(TOP_CORES)
 	flow/common/layout_picture.sh $(TOP_RESULTS)/6_final.odb build/pictures/wcc_top_final.png
 
 # Bump feed points for the top's IR drop, from its power grid
 .PHONY: top-power-sources
 top-power-sources:
 	WCC_SOURCES_FILE=$(CURDIR)/signoff/wcc_top.sources.toml \
-	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=4 \
+	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=$(TOP_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/wcc_top/power_sources.tcl RUN_LOG_NAME_STEM=power_sources run > build/flow/wcc_top/power_sources.log 2>&1
 	grep "^power sources:" build/flow/wcc_top/power_sources.log
 
 .PHONY: top-place-checks
 top-place-checks:
-	make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=4 \
+	make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wcc_top/config.mk NUM_CORES=$(TOP_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/wcc_top/place_report.tcl RUN_LOG_NAME_STEM=place_report run > build/flow/wcc_top/place_report.log 2>&1
 	grep "^report:" build/flow/wcc_top/place_report.log
 	python3 scripts/vt_census.py $(TOP_RESULTS)/3_place.odb

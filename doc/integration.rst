@@ -124,6 +124,11 @@ Every functional register is a scan flop, and every clock gate takes
 ``scan_en`` as its test enable. Each chain stays inside one clock domain, so
 there are no lockup latches.
 
+After ``scan_en`` changes, the tester lets two ``mclk`` periods pass before the
+next active clock edge. The block's layout sizes the ``scan_en`` buffer tree for
+that time (the flow constraints' multicycle path in the specification's Timing
+budgets), and sign-off times each mode with ``scan_en`` constant.
+
 .. list-table::
    :header-rows: 1
 

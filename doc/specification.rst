@@ -946,6 +946,24 @@ timing view, and the flat timing of both levels is checked as well.
 In ``func`` mode ``scan_en`` is held at 0 by case analysis, and the scan
 paths are timed in ``shift`` mode at 10 ns.
 
+Flow constraints
+----------------
+
+The place-and-route flow of each level reads its own constraints
+(``constraints/wcc_slice.flow.sdc``, ``constraints/wcc_top.flow.sdc``): the
+``func`` constraints with ``scan_en`` left free, so that the flow buffers the
+``scan_en`` net and repairs hold on the shift paths, and a multicycle path of
+two ``mclk`` cycles from ``scan_en`` (hold at the launch edge).
+
+The multicycle path is a flow setting and no sign-off exception. Sign-off
+times each mode with ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so
+no path that it times starts at ``scan_en``. The reason the multicycle holds
+is the test protocol: ``scan_en`` changes only between a shift and a capture,
+and the tester gives it at least two ``mclk`` periods to settle before the next
+active edge. The scan shift simulation (``scripts/scan_shift.sh``) holds
+``scan_en`` at 1 throughout and does not check that protocol; the functional
+benches tie it to 0.
+
 Macro timing
 ------------
 

@@ -46,7 +46,7 @@ check slice-floorplan python3 scripts/check_floorplan.py "$slice_placed" --targe
   --config flow/wcc_slice/config.mk
 check slice-early signoff run signoff/wcc_slice.toml --early "$slice_placed" --out build/signoff/ci-early-slice
 check slice-views flow/wcc_slice/views.sh "$slice_placed" build/flow/wcc_slice/results/asap7/wcc_slice/base/3_place.sdc pre-tree
-check top-synth flow/common/run_stage.sh wcc_top synth NUM_CORES=4
+check top-synth flow/common/run_stage.sh wcc_top synth NUM_CORES=8
 check top-vt-census python3 scripts/vt_census.py build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v
 check top-early signoff run signoff/wcc_top.toml --early build/flow/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v \
   --out build/signoff/ci-early-top

@@ -69,7 +69,9 @@ export WCC_SLICE_SDC = $(SDC_FILE)
 # 11.7 ps from global to detailed routing in slice-route-1 and 21 ps on one path into the
 # tag macro in slice-route-2, so the repairs keep 20 ps. The extracted wires also took 33
 # pins up to 8% over the slew limit in slice-route-2, so repair_design keeps 20% in hand.
-export HOLD_SLACK_MARGIN = 6
+# With 6 ps of hold margin, sign-off read -0.4 ps at FF on two shift paths of slice-route-3,
+# and hold inside a block reads 4 to 6 ps worse when timed flat: the margin is 12 ps.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 

@@ -3,7 +3,7 @@
 WCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export WCC_ROOT
 export WORK_HOME ?= $(WCC_ROOT)/build/flow/wcc_top
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 WCC_TOP_FLOW := $(WCC_ROOT)/flow/wcc_top
 
 # Design
@@ -15,8 +15,9 @@ export VERILOG_FILES = $(addprefix $(WCC_ROOT)/rtl/, \
   wcc_clock_gate.sv wcc_sync.sv wcc_reset_sync.sv wcc_port.sv wcc_xbar_arb.sv \
   wcc_xbar_tap.sv wcc_flush_queue.sv wcc_ahb_regs.sv wcc_cdc_settings.sv \
   wcc_cdc_counters.sv wcc_top.sv)
-export SDC_FILE = $(WCC_ROOT)/constraints/wcc_top.func.sdc
-export WCC_TOP_SDC = $(WCC_ROOT)/constraints/wcc_top.func.sdc
+# The flow's constraints are the functional ones with scan_en free; sign-off reads each mode's.
+export SDC_FILE = $(WCC_ROOT)/constraints/wcc_top.flow.sdc
+export WCC_TOP_SDC = $(WCC_ROOT)/constraints/wcc_top.flow.sdc
 
 # Slice abstract
 # The slice is a hard macro here, timed by its own Liberty views. Synthesis
@@ -85,6 +86,15 @@ export PRE_CTS_TCL = $(WCC_TOP_FLOW)/cts_trunk.tcl
 export POST_CTS_TCL = $(WCC_TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export WCC_SLICE_LATENCY_PS ?= $(shell cat $(SLICE_VIEWS)/wcc_slice_latency.txt 2>/dev/null)
+
+# Repair
+# As in the slice: setup lost up to 21 ps from global to detailed routing and extraction
+# took slew up to 8% over its limit, so the repairs keep 20 ps and 20%. Hold keeps 12 ps,
+# since the slices' hold reads 4 to 6 ps worse when both levels are timed flat and the
+# flow's estimate read up to 6 ps better than sign-off's extraction.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 # Signals up to M7, M8 and M9 for the supplies alone.

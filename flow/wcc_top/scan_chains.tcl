@@ -54,16 +54,31 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock [list $row $key [$inst getName] $inst]
 }
 
+# Place a buffer beside a port, from one net to another. The flow buffers the ports before
+# this hook runs, when the top's scan ports still meet nothing or a tie, so the chains bring
+# their own port buffers.
+proc scan_port_buffer {name bterm input output} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+}
+
 # Stitch one chain from scan_in to scan_out through the given flops
 proc stitch {chain members} {
   global block
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  scan_port_buffer "scan_in_${chain}_buffer" $scan_in $port_net $previous
   foreach member $members {
     set inst [lindex $member 3]
     [$inst findITerm SI] connect $previous
@@ -77,7 +92,9 @@ proc stitch {chain members} {
   # Move scan_out from its tie cell to the last flop, and drop the tie once it drives nothing
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  $scan_out connect $out_net
+  scan_port_buffer "scan_out_${chain}_buffer" $scan_out $previous $out_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tie_net getITerms] {
