@@ -23,9 +23,10 @@ step() {
   fi
 }
 
-# Show the verdict line of a sign-off run and fail on anything but a pass
+# Show the verdict line of a sign-off run and fail on anything but a pass. The run writes
+# its figures to runs/signoff.csv, so that the record follows the layouts it rebuilt.
 verdict() {
-  signoff run "$@"
+  signoff run --record "$@"
   local status=$?
   [[ $status == 0 ]] || return $status
   local out_dir=${*: -1}

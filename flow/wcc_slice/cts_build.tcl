@@ -102,6 +102,8 @@ foreach inst [$block getInsts] {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# In slice-route-4 a BUFx24 leaf driving 30 flops over 25 x 11 um gave 74.7 ps of clock slew
+# at TT after routing (the limit is 60 ps), so a leaf takes at most 20 sinks.
 set ::env(CTS_ARGS) [list -clk_nets [join $leaf_nets " "] -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
