@@ -218,8 +218,9 @@ Make targets
 ============
 
 Every target runs from a checkout with the installed tools and writes only
-under ``build/``. The flow targets use 6 threads unless ``NUM_CORES`` is
-given.
+under ``build/``. The slice's flow targets use 6 threads unless ``NUM_CORES`` is
+given, and the top's 8 unless ``TOP_CORES`` is given. A run repeats exactly only at the
+same count, which is part of each stage's key.
 
 .. list-table::
    :header-rows: 1

@@ -195,7 +195,67 @@ The scan shift simulation passed on its netlist (4 chains of 1,345 flops), and t
 found no SLVT among its 22,944 synthesized and 66,424 placed cells, fill included. Its database
 is the one that ``signoff/wcc_slice.toml`` now reads. The hold miss sits on a scan path whose
 wires came out shorter than estimated, and the drop at one BUFx24 of the tree is local to it.
-Neither was worked on further in this session.
+slice-route-4 below answers both.
 
 .. image:: pictures/wcc_slice_final.png
    :width: 300
+
+slice-route-4
+-------------
+
+Two changes from slice-route-3, each for one of its misses, and the run started again from
+synthesis (``flow/common/run_stage.sh wcc_slice finish``, 6 threads, 52 minutes):
+
+- ``HOLD_SLACK_MARGIN`` 6 to 12 ps. The two failing endpoints read 6.4 ps worse at sign-off
+  than in the flow's estimate, and hold inside a block reads 4 to 6 ps worse when both
+  levels are timed flat.
+- The core grid's M5 straps every 2.7 um instead of 5.4 um. The worst VDD drop sat at a
+  clock buffer beside a macro's halo, 2.9 um from the nearest M5 strap that the halo left.
+
+Router: 9,013 violations after the first pass, 1,334, 835, then clean; no DRC markers.
+The whole sign-off run (``signoff run signoff/wcc_slice.toml``, folder
+``build/signoff/wcc_slice-4``) passed hold and IR and failed on clock slew alone, apart from
+rows in the pending list that no longer match a failure and the record of slice-route-3's
+wire length::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 74.694 ps (at most 60), u_drain.g_victim[0].data[499]$_DFF_P_/CLK; 14 of 5380 pins over
+    SIGNOFF FAIL wcc_slice (not signed off): 24 passed; failed: ir, slack, clocks, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-3
+     - slice-route-4
+   * - Setup WNS, func SS (ps)
+     - +6.5
+     - +10.1
+   * - Hold WNS, FF (ps)
+     - -0.4
+     - +6.0 (``wr_data[249]`` to its input register)
+   * - IR drop, VDD / VSS
+     - 1.07% / 0.80%
+     - 0.49% / 0.45%, both at the tag macro
+   * - Clock slew at TT, worst pin
+     - 53.5 ps
+     - 74.7 ps, 14 pins over 60 ps
+   * - Hold buffers (tree step + global route)
+     - 1,491
+     - 2,397 (2,084 + 313)
+   * - Cell area (um2)
+     - 3,923.7
+     - 3,986.0
+   * - Power at SS on the workload (mW)
+     - 76.3
+     - 76.4
+   * - Mean register arrival from the pin, SS nominal (ps)
+     - not written
+     - 253.5
+
+The slow leaf is ``clknet_leaf_6`` under the victim buffer's clock gate: a BUFx24 driving 30
+flops spread over 25 x 11 um. The tree builder estimates clock wires as M5 (19 ohm/um), while
+the routed leaf runs on M2, M3 and M4 (about 24, 35 and 20 um), so the estimate is low for a leaf. The next slice run takes at
+most 20 sinks a leaf (``flow/wcc_slice/cts_build.tcl``), which reruns the slice from its
+clock tree stage.
+

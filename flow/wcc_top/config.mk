@@ -26,6 +26,9 @@ SLICE_VIEWS ?= $(WCC_ROOT)/build/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/wcc_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/wcc_slice_slow.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/wcc_slice.gds
+# The slice's GDS holds the SRAM macros as empty cells, as the platform ships no layout for
+# them, so the GDS merge is told to accept them.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
 export CORNER = WC

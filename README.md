@@ -72,7 +72,7 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 | `tb/` | the self-checking top-level testbench, the four-state check and the scan shift simulation |
 | `tests/cases/` | directed cases written by `model/gen_cases.py` |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC for each level and mode, and the slice's flow constraints |
+| `constraints/` | SDC for each level and mode, and each level's flow constraints (the functional ones with `scan_en` free) |
 | `flow/` | the run-time platform script, the ORFS settings and Tcl hooks of both levels |
 | `scripts/` | Vt census, floorplan check, flat timing, clock latency, scan shift, four-state check, CI and sign-off drivers |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
