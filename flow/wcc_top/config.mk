@@ -110,3 +110,5 @@ export MIN_CLK_ROUTING_LAYER = M5
 # detailed routing find nothing and only cost time.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Cells that the clock tree hooks made get their supply pins connected before routing.
+export PRE_DETAIL_ROUTE_TCL = $(WCC_TOP_FLOW)/route_connect.tcl
