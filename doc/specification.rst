@@ -964,6 +964,19 @@ active edge. The scan shift simulation (``scripts/scan_shift.sh``) holds
 ``scan_en`` at 1 throughout and does not check that protocol; the functional
 benches tie it to 0.
 
+Shift-mode exceptions
+---------------------
+
+In ``shift`` the top's constraints time ``mrst_n`` and ``hrst_n`` against their
+clocks, because with ``test_mode`` at 1 each pin drives its domain's
+synchronous resets directly. The same constraints set a false path from each
+pin to the two flops of its reset synchronizer. The proof is structural:
+``wcc_reset_sync`` gives ``rst_out_n = test_mode ? rst_in_n : sync_n``, and
+the synchronizer's flops are left out of the scan chains, so with ``test_mode``
+at 1 neither flop reaches a register, and the recovery and removal of their
+clear pins cannot change what any register captures. In ``func`` the pins
+are released through the synchronizers and their hold is not timed.
+
 Macro timing
 ------------
 
