@@ -425,33 +425,45 @@ module wcc_drain (
     end
   end
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The drain register loads at most one line per edge
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(load_full & load_drain) && !(load_capture & from_macro));
 
   // A victim read lands in exactly one reserved entry
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s4_capture[0] & s4_capture[1]) && !(through_entry[0] & through_entry[1]));
 
   // An S3 operation pushes at most one token, always into a reserved slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((s3_full & victim_fill) | (s3_full & s3_marker) | (victim_fill & s3_marker)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(order_push & (order_count == 4'(ORDER_DEPTH))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(victim_fill & (victim_count == 2'd2)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s2_marker & (snapshot_count == 2'd2)));
 
   // The controller never returns more credits than it was given
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credit <= 3'(DRAIN_CREDITS));
 
   // A capture token always has its victim entry
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !head_capture || (victim_count != 2'd0));
+`endif
 
 endmodule

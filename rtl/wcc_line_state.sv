@@ -101,19 +101,31 @@ module wcc_line_state (
     end
   end
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Pending implies valid
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (pending & ~valid) == 128'b0);
 
   // Two updates never touch one line at one edge
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((alloc_lines & (mark_lines | full_lines | free_lines)) == 128'b0)
     && ((mark_lines & (full_lines | free_lines)) == 128'b0)
     && ((full_lines & free_lines) == 128'b0)
     && ((s3_lines & {128{drain_free}} & read_lines) == 128'b0));
 
   // Only pending lines are released
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (free_lines & ~pending) == 128'b0);
+`endif
 
 endmodule

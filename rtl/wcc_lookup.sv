@@ -240,12 +240,24 @@ module wcc_lookup (
     s3_row <= new_row;
   end
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A write never hits or allocates the line that S3 makes full
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s2_write & ~choice[CHOICE_THROUGH] & s3_full & s2_same_s3 & s3_mask_write & (s2_way == s3_way)));
 
   // At most one usable way holds the tag
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s2_write & open_way[0] & open_way[1] & tag_equal[0] & tag_equal[1]));
+`endif
 
 endmodule

@@ -151,12 +151,24 @@ module wcc_merge (
     s5_mask <= s4_mask;
   end
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The merge selects are one-hot or empty
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((merge_select[0] & merge_select[1]) | (merge_select[0] & merge_select[2]) | (merge_select[1] & merge_select[2])));
 
   // A full line comes only from a merge with a stored mask
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !s3_full || (merge_select != 3'b0));
+`endif
 
 endmodule

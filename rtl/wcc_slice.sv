@@ -416,8 +416,20 @@ module wcc_slice (
     .write_mask   (data_write_mask[255:192])
   );
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge mclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A write issued in S1 writes its data macros at the end of S3, unless it writes through
-  assert property (@(posedge mclk) disable iff (!rst_n)
+  assert property (@(posedge mclk) disable iff (!rst_n || !reset_seen)
     (s3_write & ~s3_write_through) == ((data_write_enable != 8'b0) & $past(issue_input & ~candidate_marker, 2)));
+`endif
 
 endmodule

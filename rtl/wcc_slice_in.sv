@@ -122,15 +122,27 @@ module wcc_slice_in (
     end
   end
 
+  // Assertions, for simulation only. They wait for the slice's first reset: the top's two
+  // reset pipeline stages to the slice have no reset of their own, so rst_n is unknown for
+  // the first two mclk edges after power-up (specification, section Resets).
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top never sends a write and a marker together, nor past its credits
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(wr_valid & fl_valid));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push & (count == 3'(DEPTH))));
 
   // Issue needs a candidate
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !issue || candidate_valid);
+`endif
 
 endmodule
