@@ -1209,9 +1209,17 @@ project's own checks on the final layouts:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``84bb88a`` (``FLUSH_DEPTH`` of 8). The first
-full pass to GDS at both levels called for no RTL change. From now on an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``84bb88a`` (``FLUSH_DEPTH`` of 8). From then on
+an RTL change needs a reason from a report, a review or a failing test.
+
+One change followed, at commit ``0ba58c3``, for a failing test: the top's
+gate-level simulation in its whole sign-off (top-route-2) stopped at the first
+``mclk`` edge on a slice assertion, because the slice's ``rst_n`` comes from the
+top's two reset pipeline stages, which have no reset (section Resets) and are
+unknown until two edges have passed. The slice's assertions now wait until
+``rst_n`` has been low once, and stand under ``ifndef SYNTHESIS``. Synthesis
+ignores assertions, and both levels' synthesized netlists were byte-identical
+before and after the change; the top's gate-level simulation then passed.
 
 Outlines at RTL freeze
 ----------------------

@@ -61,7 +61,7 @@ placement, the Vt census and the floorplan check on that database, the slice vie
 top's synthesis, and `signoff run --early` on the placed slice and on the top's netlist. It
 ends with a line `N passed, M failed`.
 
-The RTL is frozen at commit `84bb88a`. Both outlines at freeze are given in the specification,
+The RTL is frozen at commit `84bb88a`; one later change, at `0ba58c3`, touched only simulation assertions, for a failing gate-level simulation at the top, and left both synthesized netlists byte-identical. Both outlines at freeze are given in the specification,
 section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.68 x 181.71 um.
 
 ## Layout
