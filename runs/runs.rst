@@ -149,3 +149,33 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 3,924
      - `slice to GDS <slice_route.rst>`_
+   * - slice-route-4
+     - wcc_slice
+     - GDS, whole sign-off
+     - +10.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,986
+     - `slice to GDS <slice_route.rst>`_
+   * - top-pdn-test
+     - wcc_top
+     - detailed route, second pass, stopped
+     -
+     -
+     -
+     - 0
+     - 1,413 (second pass)
+     -
+     - `top routing <top_route.rst>`_
+   * - top-route-2
+     - wcc_top
+     - GDS, whole sign-off
+     - +23.4
+     - 0
+     - +2.2 (func), -1.5 (shift)
+     - 0
+     - 0
+     - 5,137
+     - `top routing <top_route.rst>`_

@@ -61,3 +61,109 @@ top-route-1 and ran to the router's second pass at 8 threads, on the views of sl
 
 It was then stopped to free its cores, and the top's stages now run at 8 threads.
 
+top-route-2
+-----------
+
+The top from synthesis on slice-route-4's views (``make top-final``, 8 threads), with the
+band grid above, the flow constraints with ``scan_en`` free (``constraints/wcc_top.flow.sdc``),
+port buffers on the top's own scan chains, and 20 ps of setup, 12 ps of hold and 20% of slew
+kept in the repairs. Synthesis to global routing took 23 minutes, detailed routing 52::
+
+    [INFO DRT-0199]   Number of violations = 10697.
+    [INFO DRT-0199]   Number of violations = 1345.
+    [INFO DRT-0199]   Number of violations = 682.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The GDS merge then stopped on the SRAMs' empty cells inside the slice's GDS
+(``LEF Cell 'fakeregfile_128x64' has no matching GDS/OAS cell``); with ``GDS_ALLOW_EMPTY =
+fake.*`` in the top's settings the finish stage ran again on the routed database (its earlier
+stages adopted, as the setting reaches only the merge). Hold repair at FF: 2,689 hold buffers
+after the tree and 388 at global routing.
+
+The whole sign-off (``signoff run signoff/wcc_top.toml``, folder ``build/signoff/wcc_top-2``,
+DRC alone 61 minutes) gave::
+
+    SIGNOFF FAIL wcc_top (not signed off): 21 passed; failed: gatesim, structure, crossings,
+    grid, ir, slack, clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC (no violation beyond the stock blocks' classes), LVS, equivalence, routing, electrical,
+power and the functional mode's timing passed. Each failure, its cause and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen
+     - Cause and change
+   * - grid, ir
+     - 486 supply pins on no net; IR not counted
+     - the trunk and delay buffers are do-not-touch, which global_connect skips (ODB-0383);
+       ``flow/wcc_top/route_connect.tcl`` connects them before detailed routing and fails if
+       a supply pin stays open (it reports the 486 pins on this database)
+   * - gatesim
+     - 0 of 16: a slice assertion fires at the first edge
+     - the slice's ``rst_n`` comes from two unreset pipeline stages; the slice assertions now
+       wait for the first reset (the RTL freeze note in the specification). ``signoff run
+       --only gatesim,bench`` on the same netlists then passed 16 of 16
+   * - structure, crossings
+     - 53 unread inputs, ``ahb_hresp`` constant, 139 crossings unlisted
+     - listed in ``signoff/wcc_top.toml`` with the interface's and the specification's
+       reasons; ``--only structure,crossings`` then passed
+   * - slack
+     - removal in shift at the reset synchronizers' clear pins, -80.9 ps at SS
+     - false paths in the shift constraints, with the proof in the specification, section
+       Shift-mode exceptions; ``--only slack`` then left only the next row
+   * - slack
+     - hold in shift at FF, -1.5 ps on 2 endpoints from ``mrst_n``
+     - open: the flow times the functional constraints, in which ``mrst_n`` has no hold, so
+       its direct path in test mode gets no repair
+   * - clocks
+     - slew at TT 66.7 ps at ``u_tap3/credit`` (1 of 5,252 pins)
+     - open
+   * - levels, record
+     - the slice's report predates the assertion change; no figures recorded for the top
+     - ``make signoff`` signs off the slice first and records both levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-route-2
+   * - Setup WNS, func SS
+     - +23.4 ps (``u_cdc_settings/cfg_one_way`` to ``u_slice7/cfg_one_way``)
+   * - Hold WNS, func FF
+     - +2.2 ps
+   * - Hold WNS, shift FF
+     - -1.5 ps (after the false paths above)
+   * - Cell area (standard cells)
+     - 5,136.9 um2, 37,783 placed cells
+   * - Wire length
+     - 747,752 um, M2 to M7
+   * - Power at SS on the workload
+     - 629.2 mW, of which 610.8 mW in the slices (estimate)
+   * - DRC
+     - 0 violations
+
+The project's scripts on this layout and slice-route-4's (sign-off SPEFs of both levels, each
+corner in its own session): scan shift passed (36 chains), the Vt census found no SLVT among
+208,659 routed cells, and both the flat timing and the clock latency failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/flat_timing.sh``
+     - func SS setup -52.0 ps, TNS -781.4 ps, all on ``u_cdc_settings/cfg_one_way`` into the
+       slices (the top alone read +23.4 ps on the same path); hold +4.2 ps at FF; shift met;
+       hold inside the slices equal flat and alone
+   * - ``scripts/clock_latency.sh``
+     - SS insertion 700.2 ps late at the latest register (limit 595), skew 118.5 ps (limit
+       100); the slice alone spreads 88.3 ps from its pin
+
+.. image:: pictures/wcc_top_final.png
+   :width: 800
+
