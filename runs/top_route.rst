@@ -164,6 +164,20 @@ corner in its own session): scan shift passed (36 chains), the Vt census found n
      - SS insertion 700.2 ps late at the latest register (limit 595), skew 118.5 ps (limit
        100); the slice alone spreads 88.3 ps from its pin
 
+The flat path to ``u_slice7/one_way`` shows why the levels disagree. The top's last repeater
+drives 95.7 ps of wire to the slice pin, which sees a 304 ps transition, and the slice's first
+hold buffer behind the pin then takes 77.9 ps::
+
+    52.0  144.9   68.0 1383.1 ^ place13262/Y (BUFx5_ASAP7_75t_L)
+         304.4   95.7 1478.8 ^ u_slice7/hold7433/A (BUFx2_ASAP7_75t_R)
+     0.6   22.8   77.9 1556.8 ^ u_slice7/hold7433/Y (BUFx2_ASAP7_75t_R)
+
+The slice's Liberty views give each input's setup and hold as a single value
+(``setup_rising`` of ``cfg_one_way``: -63.5 ps rise), written with no driving cell and so at an
+ideal input transition, so the top's timing cannot see the slower first stage. Either the
+views need constraint tables over the input transition, or the top must hold the transition
+at the slice pins near the one the views were written at; neither was done.
+
 .. image:: pictures/wcc_top_final.png
    :width: 800
 
