@@ -10,34 +10,38 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_final.png)
 
-**Status: not signed off.** The slice has been taken to GDS three times, each with the whole sign-off in both modes; the third pass (slice-route-3) fails only on 0.4 ps of hold at FF on two scan-path endpoints and on 1.07% of IR drop at one clock buffer against 1%. The top has its clock tree and was in detailed routing on the first slice's views when this was written, so it has no GDS and no whole sign-off run yet, and `make signoff` has not been run to its end. The open items are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** Both levels have been taken to GDS and through the whole `signoff` in both modes, and `make signoff` rebuilds both from a clean checkout. No level gives SIGNOFF PASS yet. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
-*estimate* rest on the macros' typical-only timing views or on placement parasitics.
+*estimate* rest on the macros' typical-only timing views. slice-route-4 and top-route-2 are
+the hand-run layouts; slice-route-5 is the slice that `make signoff` rebuilt with smaller clock
+leaves.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +6.5 ps | slice-route-3 |
-| Hold at FF, slice | 8 ps uncertainty | -0.4 ps on 2 scan-path endpoints, 1,491 hold buffers | slice-route-3 |
-| mclk setup and hold, top | as above | setup +2.3 ps, hold -1.1 ps at FF after the tree, before routing (estimate) | top-cts-2 |
-| Insertion delay | at most 595 ps across both levels | about 611 ps late at SS (trunk 367 ps to the slice pins, 244 ps inside), after the top's tree, before routing (estimate); missed | top-cts-2 |
-| Skew across both levels | at most 100 ps | the top's band groups within 25 ps of each other nominal, before routing (estimate); the spread inside the slice and the flat measurement on the final layouts are not made yet | top-cts-2 |
-| SLVT instances | 0 in every netlist | 0 of 22,944 (slice synthesis), 0 of 66,424 (routed slice, fill included) | slice-route-3 |
-| Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-1 |
-| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells (18,099 without buffers) at FLUSH_DEPTH 8 | top-place-2 |
+| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +10.1 ps (slice-route-4); -1.6 ps on one path into the tag macro (slice-route-5) | slice-route-4, slice-route-5 |
+| Hold at FF, slice | 8 ps uncertainty | +6.0 ps with 2,397 hold buffers (slice-route-4); -6.5 ps on 12 input paths with 3,023 (slice-route-5) | slice-route-4, slice-route-5 |
+| Clock slew, slice | 60 ps at TT | 74.7 ps at 14 pins (slice-route-4); met (slice-route-5) | slice-route-4, slice-route-5 |
+| mclk setup and hold, top | as above | func setup +23.4 ps, hold +2.2 ps at FF with 3,077 hold buffers; shift hold -1.5 ps at FF on 2 paths from `mrst_n` | top-route-2 |
+| Flat timing across both levels | met in both modes at SS and FF | func SS setup -52.0 ps on `cfg_one_way` into the slices; hold and shift met | top-route-2 with slice-route-4 |
+| Insertion delay | at most 595 ps across both levels | 700.2 ps late at SS at the latest register; missed | top-route-2 with slice-route-4 |
+| Skew across both levels | at most 100 ps | 118.5 ps at SS; missed | top-route-2 with slice-route-4 |
+| SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,160 slice cells, 19,014 and 208,659 top cells, fill included) | slice-route-4, top-route-2 |
+| Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
+| Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
 | Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
 | Top outline | near 4.5:1 | die 817.68 x 181.71 um (4.5:1), core 816.60 x 180.63 um | top-place-2 |
 | Writes to different slices | 2,000 per 1,000 cycles | 2,000 | bench, +test=workload |
 | Writes to one slice | 1,000 per 1,000 cycles | 1,000 | bench, +test=slice_workload |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
-| Static IR drop, slice | 1% | 1.07% on VDD at one clock buffer (under 1% in slice-route-2) | slice-route-3 |
-| Static IR drop, top | 2%, fed at the bumps | not measured yet | |
-| Slice power | | 76.3 mW at SS on the workload, macros at 2.5 and 1.5 mW (estimate) | slice-route-3 |
-| Routing | slice M1 to M6, top to M7, M8 and M9 supply only | slice routed on M2 to M6 with no violation, DRC and LVS passed | slice-route-3 |
-| Scan | every chain shifts | 4 chains of 1,345 flops pass on the routed slice's netlist | slice-route-3 |
+| Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS | slice-route-4 |
+| Static IR drop, top | 2%, fed at the bumps | not counted in top-route-2 (243 cells with open supply pins); measured by `make signoff` | |
+| Power | | slice 76.4 mW, block 629.2 mW at SS on the workload, of which 610.8 mW in the slices (estimate) | slice-route-4, top-route-2 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-4, top-route-2 |
+| Scan | every chain shifts | all 36 chains pass on the routed netlists: 32 of 1,345 flops through the slices, 3 of 1,691 and 1 of 175 in the top | top-route-2 with slice-route-4 |
 
 ## Using the repository
 
@@ -52,7 +56,7 @@ Build output goes to `build/`.
 | `make model` | the reference model's self-check and the two Murphi models (outside CI, needs the package `rumur`) |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views, `make slice-views-final`) |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff` at the slice and the top, and the project's own checks |
+| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks; about three hours, summary in `build/signoff-all/summary.txt` |
 | `make scan-sim`, `make flat-timing`, `make clock-latency`, `make xcheck` | the project's own checks one at a time |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at the top and
@@ -81,19 +85,24 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 
 ## What is open
 
-- The top has no routed layout or GDS yet, so the top's whole sign-off, the flat timing, the
-  clock latency measurement across both levels, the top's scan shift and the top's IR drop at
-  the bumps have not been run. `make signoff` rebuilds everything from a clean checkout; it
-  takes about three and a half hours at the pinned thread counts and was not run to its end.
-- The insertion delay misses the 595 ps cap by about 16 ps late at the mean and more at the
-  latest register (estimate). The trunk takes 343 ps nominal where 325 ps was planned.
-- The slice misses hold by 0.4 ps on two scan-path endpoints at FF and IR drop by 0.07% at one
-  clock buffer (slice-route-3). The top's runs use the views of slice-route-1.
+- Neither level signs off. At the slice, slice-route-4 failed only clock slew at TT (74.7 ps on
+  one leaf of 30 flops), and slice-route-5, with leaves of at most 20 flops, meets slew but
+  misses hold at FF by 6.5 ps on input paths and setup by 1.6 ps on one path into the tag
+  macro. The flow's estimate of the leaves' wires (M5) is lower than what they route on (M2
+  to M4), which moves the registers' clock arrivals after the repairs.
+- At the top, shift-mode hold misses by 1.5 ps on two paths from `mrst_n`, because the flow
+  times only the functional constraints, in which the reset pins have no hold check.
+- The flat timing misses setup by 52 ps on `cfg_one_way` into the slices while the top alone
+  meets it: the slice's views give scalar input constraints at an ideal input transition, and
+  the slice pins see up to 304 ps.
+- The clock insertion delay (700 ps against 595) and skew (118 ps against 100) across both
+  levels miss by a margin that needs a shorter trunk and a tighter slice tree.
 - A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
   `eco` stage passes the routed database on unchanged.
 - Writes that each evict a line run at about 2 writes in 5 cycles per slice, because every write
   reserves a victim entry for two cycles and there are two entries. The stated rate of one write
   per cycle holds for writes that do not evict. This is listed in the design review.
+- The slice's mutant run leaves four survivors and the top's two, listed in signoff/pending.
 - The locked limits give planned sizes of 44,000 cells for the slice and 30,000 for the top,
   twice the specification's estimates. The checks use the locked figures; this README reports
   counts against the estimates.
