@@ -873,10 +873,11 @@ analysis counts 2.5 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
 the block, with the logic's power from the workload run.
 
 Slice signals and supplies use M1 to M6. The slice's supply pins are its M6
-straps, and M5 straps over the macros join their M4 supply pins. The top
-routes signals up to M7 and carries supply alone on M8 and M9. Its M7 straps
-join the slices' M6 pins and its own lower grid in the band and the clock
-channel.
+straps, the core's M5 straps stand 2.7 um apart, and M5 straps over the macros
+join their M4 supply pins. The top routes signals up to M7 and carries supply
+alone on M8 and M9. In the band and the clock channel its rails rise through
+M5 and M6 straps as in the slice, and its M7 straps join those M6 straps and
+the slices' M6 pins.
 
 
 Timing budgets
