@@ -179,3 +179,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,137
      - `top routing <top_route.rst>`_
+   * - slice-route-5 (make signoff)
+     - wcc_slice
+     - GDS, whole sign-off
+     - -1.6
+     - -1.6
+     - -6.5
+     - 0
+     - 0
+     - 4,063
+     - `make signoff <make_signoff.rst>`_
+   * - top-route-3 (make signoff)
+     - wcc_top
+     - GDS, whole sign-off
+     - +16.1
+     - 0
+     - +8.7 (func), -17.7 (shift)
+     - 0
+     - 0
+     - 5,175
+     - `make signoff <make_signoff.rst>`_

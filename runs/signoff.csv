@@ -22,15 +22,51 @@ wcc_slice,bench_writes_in_100_cycles_after_flush,93
 wcc_slice,bench_writes_per_kcycle,2000
 wcc_slice,bench_writes_per_kcycle_window_end_ns,1405
 wcc_slice,bench_writes_per_kcycle_window_start_ns,263
-wcc_slice,cell_area_um2,3923.67
+wcc_slice,cell_area_um2,4062.7
 wcc_slice,core_area_um2,11908.2
 wcc_slice,die_area_um2,12394
 wcc_slice,excepted_endpoints,0
 wcc_slice,exceptions,2
-wcc_slice,hold_slack_ns,-0.000425
+wcc_slice,hold_slack_ns,-0.00654
 wcc_slice,period_ns,1.142
-wcc_slice,power_mw,76.334
-wcc_slice,setup_slack_ns,0.006525
+wcc_slice,power_mw,76.6283
+wcc_slice,setup_slack_ns,-0.001591
 wcc_slice,synth_cells,22944
 wcc_slice,timed_endpoints,25362
-wcc_slice,wire_length_um,235193
+wcc_slice,wire_length_um,230110
+wcc_top,bench_cycles,2059
+wcc_top,bench_empty_flush_ack_cycles,10
+wcc_top,bench_flush_queue_depth,8
+wcc_top,bench_flush_reads_share_cycles,94
+wcc_top,bench_flush_reads_share_window_stalls,4
+wcc_top,bench_flush_under_load_cycles,30
+wcc_top,bench_full_line_latency_cycles,8
+wcc_top,bench_hclk_reset_to_snapshot_cycles,8
+wcc_top,bench_hreadyout_rise_cycles,2
+wcc_top,bench_markers_release_to_last_ack_cycles,46
+wcc_top,bench_max_ack_latency_cycles,1599
+wcc_top,bench_mclk_reset_length_cycles,71
+wcc_top,bench_mrst_release_to_write_cycles,15
+wcc_top,bench_partial_drains,6530
+wcc_top,bench_settings_busy_reads,4
+wcc_top,bench_settings_transfer_hclk_cycles,5
+wcc_top,bench_slice_writes_per_kcycle,1000
+wcc_top,bench_slice_writes_per_kcycle_window_end_ns,1405
+wcc_top,bench_slice_writes_per_kcycle_window_start_ns,263
+wcc_top,bench_writes_in_100_cycles_after_flush,93
+wcc_top,bench_writes_per_kcycle,2000
+wcc_top,bench_writes_per_kcycle_window_end_ns,1405
+wcc_top,bench_writes_per_kcycle_window_start_ns,263
+wcc_top,cell_area_um2,5175.17
+wcc_top,core_area_um2,147500
+wcc_top,die_area_um2,148581
+wcc_top,excepted_endpoints,556
+wcc_top,exceptions,38
+wcc_top,hold_slack_ns,-0.017669
+wcc_top,max_delays_ns,3.642
+wcc_top,period_ns,1.142
+wcc_top,power_mw,631.537
+wcc_top,setup_slack_ns,0.016146
+wcc_top,synth_cells,19014
+wcc_top,timed_endpoints,36168
+wcc_top,wire_length_um,754295

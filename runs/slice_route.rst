@@ -197,6 +197,9 @@ is the one that ``signoff/wcc_slice.toml`` now reads. The hold miss sits on a sc
 wires came out shorter than estimated, and the drop at one BUFx24 of the tree is local to it.
 slice-route-4 below answers both.
 
+The picture below is of the latest slice layout, slice-route-5 from ``make signoff``
+(``runs/make_signoff.rst``).
+
 .. image:: pictures/wcc_slice_final.png
    :width: 300
 

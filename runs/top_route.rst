@@ -178,6 +178,9 @@ ideal input transition, so the top's timing cannot see the slower first stage. E
 views need constraint tables over the input transition, or the top must hold the transition
 at the slice pins near the one the views were written at; neither was done.
 
+The picture below is of the latest top layout, top-route-3 from ``make signoff``, whose
+floorplan and band are the same as top-route-2's.
+
 .. image:: pictures/wcc_top_final.png
    :width: 800
 

@@ -10,24 +10,27 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_final.png)
 
-**Status: not signed off.** Both levels have been taken to GDS and through the whole `signoff` in both modes, and `make signoff` rebuilds both from a clean checkout. No level gives SIGNOFF PASS yet. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_final.png)
+
+**Status: not signed off.** Both levels have been taken to GDS and through the whole `signoff` in both modes. `make signoff` has been run once from a clean checkout: the slice's verdict is SIGNOFF OPEN (25 checks pass; setup and hold misses of a few ps are listed), and the top's is SIGNOFF FAIL (25 checks pass; IR drop and shift-mode hold fail). The project's clock latency and flat timing scripts fail too. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
-*estimate* rest on the macros' typical-only timing views. slice-route-4 and top-route-2 are
-the hand-run layouts; slice-route-5 is the slice that `make signoff` rebuilt with smaller clock
-leaves.
+*estimate* rest on the macros' typical-only timing views. slice-route-5 and top-route-3 are the
+layouts of the one `make signoff` run ([runs/make_signoff.rst](runs/make_signoff.rst)), which
+the repository now builds; slice-route-4 and top-route-2 were built by hand just before it,
+slice-route-4 with clock leaves of up to 30 flops.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +10.1 ps (slice-route-4); -1.6 ps on one path into the tag macro (slice-route-5) | slice-route-4, slice-route-5 |
 | Hold at FF, slice | 8 ps uncertainty | +6.0 ps with 2,397 hold buffers (slice-route-4); -6.5 ps on 12 input paths with 3,023 (slice-route-5) | slice-route-4, slice-route-5 |
 | Clock slew, slice | 60 ps at TT | 74.7 ps at 14 pins (slice-route-4); met (slice-route-5) | slice-route-4, slice-route-5 |
-| mclk setup and hold, top | as above | func setup +23.4 ps, hold +2.2 ps at FF with 3,077 hold buffers; shift hold -1.5 ps at FF on 2 paths from `mrst_n` | top-route-2 |
-| Flat timing across both levels | met in both modes at SS and FF | func SS setup -52.0 ps on `cfg_one_way` into the slices; hold and shift met | top-route-2 with slice-route-4 |
-| Insertion delay | at most 595 ps across both levels | 700.2 ps late at SS at the latest register; missed | top-route-2 with slice-route-4 |
-| Skew across both levels | at most 100 ps | 118.5 ps at SS; missed | top-route-2 with slice-route-4 |
+| mclk setup and hold, top | as above | func setup +16.1 ps, hold +8.7 ps at FF with 2,772 hold buffers; shift hold -17.7 ps at FF on 1 path from `mrst_n` | top-route-3 |
+| Flat timing across both levels | met in both modes at SS and FF | func SS setup -24.6 ps into a slice's tag macro, shift SS hold -1.9 ps (-52.0 ps setup on `cfg_one_way` with slice-route-4) | top-route-3 with slice-route-5 |
+| Insertion delay | at most 595 ps across both levels | 710.5 ps late at SS at the latest register (700.2 ps with slice-route-4); missed | top-route-3 with slice-route-5 |
+| Skew across both levels | at most 100 ps | 143.1 ps at SS (118.5 ps with slice-route-4); missed | top-route-3 with slice-route-5 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,160 slice cells, 19,014 and 208,659 top cells, fill included) | slice-route-4, top-route-2 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
@@ -37,10 +40,10 @@ leaves.
 | Writes to one slice | 1,000 per 1,000 cycles | 1,000 | bench, +test=slice_workload |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
-| Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS | slice-route-4 |
-| Static IR drop, top | 2%, fed at the bumps | not counted in top-route-2 (243 cells with open supply pins); measured by `make signoff` | |
-| Power | | slice 76.4 mW, block 629.2 mW at SS on the workload, of which 610.8 mW in the slices (estimate) | slice-route-4, top-route-2 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-4, top-route-2 |
+| Static IR drop, slice | 1% | 0.52% on VDD (0.49% in slice-route-4) | slice-route-5 |
+| Static IR drop, top | 2%, fed at the bumps | 5.89% on VDD, 5.54% on VSS, at the slices; missed | top-route-3 |
+| Power | | slice 76.6 mW, block 631.5 mW at SS on the workload (estimate) | slice-route-5, top-route-3 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-5, top-route-3 |
 | Scan | every chain shifts | all 36 chains pass on the routed netlists: 32 of 1,345 flops through the slices, 3 of 1,691 and 1 of 175 in the top | top-route-2 with slice-route-4 |
 
 ## Using the repository
@@ -90,12 +93,15 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   misses hold at FF by 6.5 ps on input paths and setup by 1.6 ps on one path into the tag
   macro. The flow's estimate of the leaves' wires (M5) is lower than what they route on (M2
   to M4), which moves the registers' clock arrivals after the repairs.
-- At the top, shift-mode hold misses by 1.5 ps on two paths from `mrst_n`, because the flow
-  times only the functional constraints, in which the reset pins have no hold check.
-- The flat timing misses setup by 52 ps on `cfg_one_way` into the slices while the top alone
-  meets it: the slice's views give scalar input constraints at an ideal input transition, and
-  the slice pins see up to 304 ps.
-- The clock insertion delay (700 ps against 595) and skew (118 ps against 100) across both
+- At the top, shift-mode hold misses by 17.7 ps at FF on a path from `mrst_n` (1.5 ps on two
+  other paths in top-route-2), because the flow times only the functional constraints, in
+  which the reset pins have no hold check.
+- The top's static IR drop is 5.9% against 2% when fed at the bumps. The block draws about
+  4.2 W/mm2 at SS, mostly in the slices, and the top's M7 to M9 straps are too thin for it.
+- The flat timing misses setup by 24.6 ps into a slice's tag macro (52 ps on `cfg_one_way`
+  with slice-route-4) while the top alone meets it: the slice's views give scalar input
+  constraints at an ideal input transition, and the slice pins see up to 304 ps.
+- The clock insertion delay (711 ps against 595) and skew (143 ps against 100) across both
   levels miss by a margin that needs a shorter trunk and a tighter slice tree.
 - A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
   `eco` stage passes the routed database on unchanged.
