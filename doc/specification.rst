@@ -834,21 +834,24 @@ macros' 50 ps hold.
      - 343 ps nominal, 367 ps late, after the top's tree step (top-cts-2)
    * - slice pin to its registers, SS
      - 230 ps *(estimate)*
-     - 232.5 ps nominal mean, routed slice with extracted parasitics
-       (slice-route-1)
-   * - total, SS
+     - 253.5 ps nominal mean, routed slice with extracted parasitics
+       (slice-route-4 and slice-route-5)
+   * - total, SS, latest register, flat across both levels
      - 555 ps
-     - about 576 ps nominal, 611 ps late
+     - 710.5 ps late (top-route-3 with slice-route-5, clock latency script)
+   * - skew across both levels, SS
+     - 100 ps
+     - 143.1 ps, of which 112.8 ps inside one slice
    * - limit
      - 595 ps
-     - missed by about 16 ps late at the mean, more at the latest register
+     - missed by 115.5 ps at the latest register
 
 The cap of 595 ps is not met with this trunk. The trunk alone takes 343 ps
 nominal over the 770 um to slice 7, against the 325 ps first estimated, and
 no repeater spacing from 64 to 256 um, nor BUFx16f, BUFx24 or inverter
-trunks, did better than 361 ps late at slice 7 in the trials. The closing
-figures are measured on the final layouts by the project's own clock latency
-script, reported in the runs.
+trunks, did better than 361 ps late at slice 7 in the trials. The slice's
+own spread from its pin to its latest register adds most of the rest, so both
+the trunk and the slice tree must be shortened to meet the cap.
 
 ``hclk`` enters on the west edge in the band, and its tree covers only the
 register block and the ``hclk`` side of the crossings at the west end of the
