@@ -210,9 +210,10 @@ the counterexamples of their broken copies.
      - The specification, section Band, uses the pitch of each layer.
      - top global route and band routing estimate (not yet recorded)
    * - R20
-     - The locked limits plan 44,000 cells for the slice and 30,000 for the
-       top, twice the estimates of 22,000 and 15,000.
+     - The cell limits of 44,000 for the slice and 30,000 for the top are
+       twice the estimates of 22,000 and 15,000.
      - low
-     - The checks use the locked figures. The project reports its cell
-       counts against the estimates.
+     - No fault. The limits are ceilings set at twice the estimates, since
+       synthesis settings alone move the count by half. The project reports
+       its cell counts against the estimates.
      - ``signoff`` lock check, ``runs/``
