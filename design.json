@@ -42,7 +42,8 @@
       "+test=ahb",
       "+test=workload",
       "+test=slice_workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=evict"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,12 +174,12 @@ the counterexamples of their broken copies.
      - Every write reserves a victim-buffer entry at S1 and holds it through
        S2, and an evicting write holds it until its line is sent. With two
        entries, a stream of writes to one slice that each evict a line
-       issues about two writes in five cycles. A scratch run measured about
-       408 writes per 1,000 cycles.
+       issues two writes in five cycles.
      - medium
      - Open, listed as a known weakness in the specification, section
        Throughput. Writes that do not evict still issue one per cycle.
-     - no recorded run yet
+     - ``+test=evict``: 400 writes per 1,000 cycles to one slice, 2,000
+       over all eight slices
    * - R16
      - A handshake at the first ``mclk`` edge at which ``mrst_n`` is low
        meets a ``ready`` of 1 but is lost in the reset, and a master could

@@ -38,6 +38,7 @@ slice-route-4 with clock leaves of up to 30 flops.
 | Top outline | near 4.5:1 | die 817.68 x 181.71 um (4.5:1), core 816.60 x 180.63 um | top-place-2 |
 | Writes to different slices | 2,000 per 1,000 cycles | 2,000 | bench, +test=workload |
 | Writes to one slice | 1,000 per 1,000 cycles | 1,000 | bench, +test=slice_workload |
+| Writes that each evict a line | (design review R15) | 400 per 1,000 cycles to one slice, 2,000 over all eight | bench, +test=evict |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
 | Static IR drop, slice | 1% | 0.52% on VDD (0.49% in slice-route-4) | slice-route-5 |
@@ -105,9 +106,10 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   levels miss by a margin that needs a shorter trunk and a tighter slice tree.
 - A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
   `eco` stage passes the routed database on unchanged.
-- Writes that each evict a line run at about 2 writes in 5 cycles per slice, because every write
-  reserves a victim entry for two cycles and there are two entries. The stated rate of one write
-  per cycle holds for writes that do not evict. This is listed in the design review.
+- Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
+  `+test=evict`), because every write reserves a victim entry for two cycles and there are two
+  entries. The stated rate of one write per cycle holds for writes that do not evict. This is
+  listed in the design review.
 - The mutant runs leave three survivors at the slice and two at the top, for which no distinguishing input within the specification has been found (listed in signoff/pending).
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
   specification's estimates, because synthesis settings alone move the count by half. This
