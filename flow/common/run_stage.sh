@@ -53,8 +53,9 @@ hash_files() {
 }
 
 # Collect the inputs of synthesis and of the later stages
+# design.json names the bench and sign-off's settings, which no flow stage reads.
 cd "$root"
-synth_inputs=(rtl/*.sv rtl/models/*.sv design.json designs/*.json flow/$level/config.mk constraints/$level.*
+synth_inputs=(rtl/*.sv rtl/models/*.sv designs/*.json flow/$level/config.mk constraints/$level.*
               flow/platform/make_platform.sh)
 if [[ $level == wcc_top ]]; then
   synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
