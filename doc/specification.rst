@@ -475,9 +475,15 @@ A slice issues one write per cycle as long as its writes do not evict. Every
 write reserves a victim-buffer entry at S1 and holds it through S2, and an
 evicting write holds it until its line loads the drain register, at the
 earliest in the write's S5 cycle. With two entries, a stream of writes that
-each evict a line issues about two writes in five cycles. This is a known weakness of the design and
-is listed in the design review. During the drain reads of a flush a slice
-that receives a write every cycle issues four writes in five cycles.
+each evict a line issues two writes in five cycles. This is a known weakness of
+the design and is listed in the design review. In the bench run
+``+test=evict`` both ports send one slice writes that each miss and evict a
+partial line, and the slice accepts 400 writes per 1,000 ``mclk`` cycles
+(``evict_writes_per_kcycle``). The same run spreads such a stream over all
+eight slices and measures 2,000 (``evict_writes_per_kcycle_all_slices``), the
+limit of the two ports, so the cost shows only while evicting writes stay on
+one slice. During the drain reads of a flush a slice that receives a write
+every cycle issues four writes in five cycles.
 
 
 Register block and clock crossings
@@ -799,59 +805,92 @@ Clocking
 ========
 
 ``mclk`` enters at the southwest corner. Its trunk runs east on the middle row
-of the clock channel, with LVT repeaters (BUFx12f) at most 140 um apart, to
+of the clock channel, with LVT repeaters (BUFx12f) at most 210 um apart, to
 the middle of the row. From there a one-dimensional tree splits it into
 halves, quarters and slice pairs, with one buffer for each branch at every
-node, so that every slice pin sits behind seven stages and the same wire
-length, and the eight pins are clocked within 2 ps of each other. Each pair
-node also sends a branch up the channel between its two slices to the foot of
-the band, where one buffer drives west and one east along the band. Each
-clock gate of the top, and each run of ungated registers up to 40 um long
-behind its own BUFx4f, hangs on the nearest arm. The tree step builds only
-the nets below those gates and runs. After the tree is built, every group of
-band registers is delayed by chains of BUFx2 to the slices' own total, which
-is the slice pins' arrival plus the slice registers' mean arrival from their
-pin. The flow's clock wire estimate uses M6 and M7, and the router keeps
-clock nets on M5 and above.
+node, so that every slice pin sits behind five repeaters and the same wire
+length. Each pair node also sends a branch up the channel between its two
+slices to the foot of the band, where one buffer drives west and one east
+along the band. Each clock gate of the top, and each run of ungated registers
+up to 40 um long behind its own BUFx4f, hangs on the nearest arm. The tree
+step builds only the nets below those gates and runs. After the tree is
+built, every group of band registers is delayed by chains of BUFx2 to the
+slices' own total, which is the slice pins' arrival plus the slice registers'
+mean arrival from their pin.
+
+The router holds every clock net that drives no register to M6 and M7, and
+the trunk, its branches and the band arms are routed at double width and
+double spacing. Double width halves the wire's resistance, and the spacing
+of 210 um is the shortest that reaches the middle of the row in two segments
+and each half in one. The flow's clock wire estimate for the top uses M6 and
+M7 at single width, so it reads the trunk about 50 ps slow.
 
 Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
-third of the slice's height. Those drive the 23 clock gates and one root
-buffer for the 1,066 ungated flops, and the tree step builds only the trees
-below the gates and that root. The ten macros are taken off the tree while
-it is built and are clocked afterwards from the slice's root through one
-buffer at their centre and one beside each macro, about 35 ps ahead of the
-flops, so that the flops' own clock-to-output delay covers most of the
-macros' 50 ps hold.
+third of the slice's height. Those drive the slice's 23 clock gates and one
+root buffer for the ungated flops of their third, and the tree step builds
+only the trees below the gates and those roots, with BUFx12 leaves of at
+most 20 flops. The tree step balances each gate's tree on its own, so after
+it every leaf that is more than 30 ps earlier than the latest leaf gets a
+BUFx2 ahead of it, in rounds until none is, and so does every flop that a
+tree buffer drives beside other buffers. The ten macros are taken off the
+tree while it is built and are clocked afterwards from the slice's root
+through one buffer at their centre and one beside each macro, about 35 ps
+ahead of the flops, so that the flops' own clock-to-output delay covers most
+of the macros' 50 ps hold.
+
+Insertion delay and skew budget
+-------------------------------
+
+The specification caps ``mclk``'s insertion delay at 595 ps and its skew at
+100 ps across both levels, at SS with the 5% derate. Both count every
+register and macro clock pin of both levels, from the ``mclk`` port to the
+pin, with late latencies for the insertion delay and the difference between
+the latest and the earliest late latency for the skew. The budget keeps 20 ps
+under each cap.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Plan
-     - Layout
-   * - trunk to each slice pin, SS
-     - 325 ps *(estimate)*
-     - 343 ps nominal, 367 ps late, after the top's tree step (top-cts-2)
-   * - slice pin to its registers, SS
-     - 230 ps *(estimate)*
-     - 253.5 ps nominal mean, routed slice with extracted parasitics
-       (slice-route-4 and slice-route-5)
-   * - total, SS, latest register, flat across both levels
-     - 555 ps
-     - 710.5 ps late (top-route-3 with slice-route-5, clock latency script)
-   * - skew across both levels, SS
-     - 100 ps
-     - 143.1 ps, of which 112.8 ps inside one slice
-   * - limit
-     - 595 ps
-     - missed by 115.5 ps at the latest register
+     - Budget, SS late
+     - Derivation
+   * - trunk to each slice pin
+     - 300 ps, pins within 10 ps of each other
+     - five BUFx12f stages of about 40 ps and 210 um of double-width
+       M6 or M7 wire each, about 25 ps; 302 ps nominal in the tree step
+       with a double-width wire estimate *(estimate)*
+   * - slice pin to its latest register
+     - 275 ps
+     - root, region buffer, clock gate or root, two tree levels and the
+       leaf, about 40 ps each, and 35 ps of wire; 282 ps in the tree step
+       of the slice with a BUFx2 at the pin *(estimate)*
+   * - spread of one slice's registers
+     - 40 ps
+     - the 30 ps window of the leaf delay step, and 10 ps of wire that
+       the estimate does not see
+   * - band registers
+     - within the slices' registers
+     - delayed to the slices' mean, 8 ps apart at most after the tree step
+   * - total, latest register
+     - 575 ps
+     - 300 ps and 275 ps, 20 ps under the cap of 595 ps
+   * - skew
+     - 80 ps
+     - 40 ps in the slice, 10 ps between the slice pins, and up to 30 ps
+       between the band's groups and the slices' mean, 20 ps under the cap
+       of 100 ps
 
-The cap of 595 ps is not met with this trunk. The trunk alone takes 343 ps
-nominal over the 770 um to slice 7, against the 325 ps first estimated, and
-no repeater spacing from 64 to 256 um, nor BUFx16f, BUFx24 or inverter
-trunks, did better than 361 ps late at slice 7 in the trials. The slice's
-own spread from its pin to its latest register adds most of the rest, so both
-the trunk and the slice tree must be shortened to meet the cap.
+The budget for the slice side is tight. The slice's tree step reads 282 ps to
+its latest flop, and the routed slice has read about 13 ps more than its tree
+step. The layouts' figures are in the runs table, and the clock latency
+script measures both caps on every pair of routed layouts.
+
+The first structure (top-route-3 with slice-route-5) measured 710.5 ps and
+143.1 ps. Its slice trees ran up to 336 ps from the pin, with 112.8 ps of
+spread, because tree buffers drove up to 19 BUFx24 leaves over wide areas and
+small gated groups ended 80 ps before large ones. Its trunk reached the slice
+pins at 354 to 380 ps, partly on M2 and M4, since the flow's clock layer
+setting was not read by the installed flow.
 
 ``hclk`` enters on the west edge in the band, and its tree covers only the
 register block and the ``hclk`` side of the crossings at the west end of the

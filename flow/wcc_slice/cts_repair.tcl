@@ -5,6 +5,89 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Return each leaf buffer of the tree with the mean clock arrival at its flops
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output == "NULL" || [$output getSigType] != "CLOCK" } {
+      continue
+    }
+    set total 0.0
+    set count 0
+    set buffers 0
+    foreach iterm [$output getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+        incr buffers
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set total [expr { $total + [get_property $pin arrival_max_rise] }]
+      incr count
+    }
+
+    # A buffer that also drives other buffers is no leaf, since a delay there moves its subtree
+    if { $count > 0 && $buffers == 0 } {
+      lappend leaves [list $inst [expr { $total / $count }]]
+    }
+  }
+  return $leaves
+}
+
+# Delay the early leaves
+# The tree step balances each clock gate's tree on its own, so small gated groups reach their
+# flops up to 80 ps before the large ones. A BUFx2 ahead of each leaf that is more than 30 ps
+# early, repeated until none is, narrows the spread that hold repair would otherwise pay for
+# on the scan and port paths.
+set padded 0
+set leaves [clock_leaves]
+set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+for { set round 0 } { $round < 5 } { incr round } {
+  set early 0
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if { $arrival >= $latest - 30 } {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/A"] \
+      -buffer_name clock_delay -net_name clock_delay
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    incr early
+    incr padded
+  }
+  estimate_parasitics -placement
+  set leaves [clock_leaves]
+  puts [format "clock tree: %d leaves delayed in round %d, leaves now at %.1f to %.1f ps" $early $round \
+    [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex $leaf 1 }]] [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]]
+  if { $early == 0 } {
+    break
+  }
+}
+
+# Delay the early flops that a tree buffer drives beside other buffers
+set flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  if { [get_property $pin arrival_max_rise] >= $latest - 30 } {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name clock_delay -net_name clock_delay
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  incr flops
+  incr padded
+}
+estimate_parasitics -placement
+puts "clock tree: $padded delay buffers ahead of leaves and $flops ahead of single flops"
+
 # Find the mean clock arrival at the flops
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
