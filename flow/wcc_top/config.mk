@@ -104,8 +104,8 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The trunk's delay was derived for M6 and M7, and its timing estimate uses them
-# (layer_rc.tcl), so clock nets stay on M5 and above.
-export MIN_CLK_ROUTING_LAYER = M5
+# (layer_rc.tcl), so the clock nets between buffers are held there.
+export PRE_GLOBAL_ROUTE_TCL = $(WCC_TOP_FLOW)/grt_clock_layers.tcl
 # ASAP7's technology LEF has no antenna rules, so the repair rounds after global and
 # detailed routing find nothing and only cost time.
 export SKIP_ANTENNA_REPAIR = 1

@@ -10,10 +10,14 @@ set ::clock_trunk(site) [expr {round(0.054 * $dbu)}]
 set ::clock_trunk(cells) {}
 set ::clock_trunk(repeater) [$db findMaster BUFx12f_ASAP7_75t_L]
 
-# Repeat the trunk every 140 um at most. Over the 770 um to the farthest
-# slice pin this was within 2 ps of the fastest spacing tried, and it gives
-# the trunk three repeaters to the middle of the row.
-set ::clock_trunk(spacing) [expr {round(140.0 * $dbu)}]
+# Repeat the trunk every 210 um at most. At single width on M6 and M7, 140 um
+# was within 2 ps of the fastest spacing tried over the 770 um to the farthest
+# slice pin. The trunk now routes at double width (grt_clock_layers.tcl), which
+# halves its resistance, and the best spacing grows with the square root of
+# that, to about 200 um. 210 um is the shortest spacing that reaches the middle
+# of the row (408 um) in two segments and each half (206 um) in one, so every
+# slice pin sits behind five repeaters in place of seven.
+set ::clock_trunk(spacing) [expr {round(210.0 * $dbu)}]
 
 # Place one buffer on the site grid and drive a new clock net from it
 proc clock_buffer {name master x y input} {
@@ -205,8 +209,10 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 # The tree builder splits its net list at spaces and looks each name up as it
-# is written in the database, so the list goes in as one plain string.
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
+# is written in the database, so the list goes in as one plain string. Its
+# long-wire repair is left off, because it would split the trunk's 210 um
+# segments, which are kept as built and sized for the double-width wire.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
   -dont_use_dummy_load -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 puts "clock trunk: [llength $::clock_trunk(cells)] trunk buffers, [llength $cluster_nets] register clusters,\
   [llength $gates] clock gates on [dict size $arms] band arms, tree built on [llength $tree_nets] nets"
