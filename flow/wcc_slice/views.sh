@@ -28,6 +28,10 @@ case $VIEW_MODE in
     ;;
 esac
 export PLATFORM_DIR=$root/build/platform/asap7
+
+# Hold the top's nets into the slice pins to 80 ps, which a BUFx2 meets over the band's
+# 20 um at SS
+export VIEW_PIN_SLEW=80
 mkdir -p "$VIEW_DIR"
 rm -f "$VIEW_DIR/wcc_slice_latency.txt"
 
@@ -39,6 +43,7 @@ for corner in slow fast typical; do
   grep -q "cell (\"wcc_slice\")" "$VIEW_DIR/wcc_slice_$corner.lib" || { echo "views: no wcc_slice cell in the $corner view"; exit 1; }
 done
 [[ -s $VIEW_DIR/wcc_slice.lef ]] || { echo "views: no abstract written"; exit 1; }
+python3 "$root/flow/wcc_slice/views_pin_slew.py" "$VIEW_PIN_SLEW" "$VIEW_DIR"/wcc_slice_{slow,fast,typical}.lib
 
 # Hand the routed layout to the top
 rm -f "$VIEW_DIR/wcc_slice.gds"

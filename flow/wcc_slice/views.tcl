@@ -22,6 +22,15 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Set the data inputs' transition
+# The slow view is written at the pins' slew limit, which the view also carries, and the fast
+# view at an ideal transition. A slower input transition lengthens the slice's input paths, so
+# the slow view's setup arcs hold for any transition up to the limit and the fast view's hold
+# arcs for any transition above zero.
+if {$corner eq "slow"} {
+  set_input_transition $::env(VIEW_PIN_SLEW) [all_inputs -no_clocks]
+}
+
 # Take the extracted parasitics of a routed slice, else estimate them from placement
 if {$::env(VIEW_MODE) eq "routed"} {
   set_propagated_clock [all_clocks]
