@@ -217,3 +217,83 @@ the counterexamples of their broken copies.
        synthesis settings alone move the count by half. The project reports
        its cell counts against the estimates.
      - ``signoff`` lock check, ``runs/``
+
+Clock budget
+------------
+
+The insertion delay and skew budget (specification, section Insertion delay
+and skew budget) was reviewed against the requirements alone, once it had
+been written for the second clock structure. Each row is a fault shown on a
+worked case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The rows were set below the section's own estimates. The trunk's
+       302 ps was nominal, 317 ps late, and the slice reads about 295 ps
+       routed, so the total is about 612 ps, over the 595 ps cap.
+     - high
+     - The table now gives late figures beside the aims and says that the
+       second structure misses the cap by about 17 ps on its estimates,
+       and what a third structure must take out.
+     - clock latency script on the routed pair
+   * - C2
+     - The macros' path was described by its stages (three against six for
+       a flop), which at 40 ps a stage puts them 120 ps ahead of the flops
+       and the skew at 150 ps.
+     - high
+     - The macros' feed is chosen among the tree's ungated taps by its
+       arrival, and the specification now says so and gives the tree
+       step's 218 to 230 ps against a flop mean of 262 ps.
+     - slice tree step log, clock latency script
+   * - C3
+     - The skew row left out the macro clock pins, which the requirement
+       counts.
+     - medium
+     - A macro row is in the table, and the skew is counted from the
+       earliest macro (about 90 ps).
+     - clock latency script, macros group
+   * - C4
+     - A band group up to 30 ps above the slices' mean could become the
+       latest register.
+     - medium
+     - The band's groups are matched to the slices' mean to 10 ps, which
+       ends below the slice's latest flop; the table says so.
+     - top tree step log (cts balance), clock latency script
+   * - C5
+     - The leaf delay rounds could overshoot the latest leaf and raise the
+       slice latency round after round.
+     - medium
+     - The reference is fixed before the first round, a BUFx2 adds about
+       20 ps against the 30 ps window, and there are at most five rounds.
+       A first version that took a new reference each round did run away
+       (the latest leaf went from 277 to 344 ps in a trial).
+     - slice tree step log
+   * - C6
+     - The budget had no FF figures, though the band's BUFx2 chains and the
+       slice's trees scale differently from SS to FF.
+     - medium
+     - Hold across the boundary is judged by the flat timing of the routed
+       pair at FF, and the clock latency script reports FF beside SS.
+     - flat timing script, clock latency script
+   * - C7
+     - The trunk's layers and width are set by the same kind of setting
+       that failed once, and nothing checked that they took effect.
+     - medium
+     - Open. The layers of the trunk nets are read from the routed top in
+       its run record; no check fails the flow yet.
+     - top run record
+   * - C8
+     - The skew's definition was not stated; latest late less earliest
+       early would read about 25 ps more.
+     - low
+     - The specification states late less late, the tree's own spread, since
+       the timing checks apply the derate to every path.
+     - specification

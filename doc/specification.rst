@@ -833,10 +833,12 @@ most 20 flops. The tree step balances each gate's tree on its own, so after
 it every leaf that is more than 30 ps earlier than the latest leaf gets a
 BUFx2 ahead of it, in rounds until none is, and so does every flop that a
 tree buffer drives beside other buffers. The ten macros are taken off the
-tree while it is built and are clocked afterwards from the slice's root
-through one buffer at their centre and one beside each macro, about 35 ps
-ahead of the flops, so that the flops' own clock-to-output delay covers most
-of the macros' 50 ps hold.
+tree while it is built and are clocked afterwards through one buffer at their
+centre and one beside each macro, from the ungated tap of the tree whose
+arrival is nearest 60 ps ahead of the flops' mean. That is the slice's root,
+which puts the macros 32 to 44 ps ahead of the flops' mean at the tree step,
+so that the flops' own clock-to-output delay covers most of the macros' 50 ps
+hold.
 
 Insertion delay and skew budget
 -------------------------------
@@ -844,46 +846,66 @@ Insertion delay and skew budget
 The specification caps ``mclk``'s insertion delay at 595 ps and its skew at
 100 ps across both levels, at SS with the 5% derate. Both count every
 register and macro clock pin of both levels, from the ``mclk`` port to the
-pin, with late latencies for the insertion delay and the difference between
-the latest and the earliest late latency for the skew. The budget keeps 20 ps
-under each cap.
+pin. The insertion delay is the latest late latency. The skew is the latest
+late latency less the earliest late latency, so that it measures the tree
+and not the derate, which the timing checks already apply to every path. The
+budget aims at 20 ps under each cap. All figures below are late latencies at
+SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Budget, SS late
+     - Aim
+     - Second structure, tree step
      - Derivation
    * - trunk to each slice pin
-     - 300 ps, pins within 10 ps of each other
-     - five BUFx12f stages of about 40 ps and 210 um of double-width
-       M6 or M7 wire each, about 25 ps; 302 ps nominal in the tree step
-       with a double-width wire estimate *(estimate)*
-   * - slice pin to its latest register
-     - 275 ps
-     - root, region buffer, clock gate or root, two tree levels and the
-       leaf, about 40 ps each, and 35 ps of wire; 282 ps in the tree step
-       of the slice with a BUFx2 at the pin *(estimate)*
-   * - spread of one slice's registers
-     - 40 ps
-     - the 30 ps window of the leaf delay step, and 10 ps of wire that
-       the estimate does not see
+     - 290 ps
+     - 317 ps *(estimate)*
+     - five BUFx12f stages over 408, 206, 103 and 52 um of double-width
+       M6 or M7 wire to the nearest pin of each pair; 302 ps nominal with
+       a double-width wire estimate, 5% added
+   * - slice pin to its latest flop
+     - 285 ps
+     - 282 ps, about 295 ps routed *(estimate)*
+     - root, region buffer, clock gate or ungated root, two tree levels, the
+       BUFx12 leaf and at most one BUFx2 ahead of it; routed slices have
+       read about 13 ps more than their tree step
+   * - slice pin to its macros
+     - at least 220 ps
+     - 218 to 230 ps
+     - root buffer, centre buffer and one buffer beside each macro, on the
+       tap whose arrival is nearest 60 ps ahead of the flops' mean
    * - band registers
-     - within the slices' registers
-     - delayed to the slices' mean, 8 ps apart at most after the tree step
+     - at most the slices' latest flop
+     - within 10 ps of the slices' mean
+     - delayed by BUFx2 chains to the slices' mean total, to 10 ps
    * - total, latest register
      - 575 ps
-     - 300 ps and 275 ps, 20 ps under the cap of 595 ps
+     - about 612 ps *(estimate)*
+     - trunk and slice; the band ends below the slice's latest flop
    * - skew
      - 80 ps
-     - 40 ps in the slice, 10 ps between the slice pins, and up to 30 ps
-       between the band's groups and the slices' mean, 20 ps under the cap
-       of 100 ps
+     - about 90 ps *(estimate)*
+     - earliest macro at 218 ps to the latest flop at 295 ps inside the
+       slice, and 10 ps between the slice pins
 
-The budget for the slice side is tight. The slice's tree step reads 282 ps to
-its latest flop, and the routed slice has read about 13 ps more than its tree
-step. The layouts' figures are in the runs table, and the clock latency
-script measures both caps on every pair of routed layouts.
+The second structure therefore misses the insertion cap by about 17 ps on
+its estimates, and meets the skew cap with about 10 ps to spare. The routed
+pair decides, and the runs table records it. A third structure has to take
+about 40 ps out of the insertion delay, and the candidates are the region
+buffer level (the slice pin driving the region buffers directly) and the
+trunk's last stage. The macros' early clock is what sets the skew, and
+clocking them with the flops would move their 50 ps hold into buffers on
+their inputs.
+
+The leaf delay step cannot raise the latest leaf. Its reference is the
+latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds
+about 20 ps, which is less than the 30 ps window, and the rounds stop after
+five. The band's groups are matched to the slices at SS only. At FF the
+band's BUFx2 chains and the slice's trees scale differently, so the hold
+paths across the boundary are checked by the flat timing of the routed pair
+at FF, and the clock latency script reports FF figures beside the SS ones.
 
 The first structure (top-route-3 with slice-route-5) measured 710.5 ps and
 143.1 ps. Its slice trees ran up to 336 ps from the pin, with 112.8 ps of
