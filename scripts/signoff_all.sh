@@ -51,6 +51,7 @@ for design in "$slice/1_2_yosys.v" "$slice/6_final.odb" "$top/1_2_yosys.v" "$top
   level=$(basename "$(dirname "$(dirname "$design")")")
   step "vt-census-$level-$(basename "${design%.*}")" python3 scripts/vt_census.py "$design"
 done
+step trunk-layers python3 scripts/trunk_layers.py "$top/6_final.def"
 step hold-buffers openroad -python -no_init scripts/hold_buffers.py "$slice/4_cts.odb" "$slice/6_final.odb" \
   "$top/4_cts.odb" "$top/6_final.odb"
 step scan-shift-slice scripts/scan_shift.sh wcc_slice "$slice/6_final.v"
