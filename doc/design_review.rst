@@ -287,9 +287,10 @@ worked case.
      - The trunk's layers and width are set by the same kind of setting
        that failed once, and nothing checked that they took effect.
      - medium
-     - Open. The layers of the trunk nets are read from the routed top in
-       its run record; no check fails the flow yet.
-     - top run record
+     - ``scripts/trunk_layers.py`` reads the routed top and fails where a
+       trunk, branch or band-arm net lacks the double-width rule or runs
+       more than 2 um below M6. It fails top-route-3 with 65 faults.
+     - ``make signoff`` (trunk-layers)
    * - C8
      - The skew's definition was not stated; latest late less earliest
        early would read about 25 ps more.
