@@ -1,0 +1,148 @@
+Clock structure, second attempt
+===============================
+
+The first structure (top-route-3 with slice-route-5) measured 710.5 ps of insertion delay and
+143.1 ps of skew across both levels, against caps of 595 and 100 ps. This record covers the
+tree-step trials that chose the second structure, at both levels. All figures are late
+latencies at SS from the level's own ``mclk`` pin, with placement parasitics and the flow's
+clock wire estimate, unless a line says otherwise.
+
+Where the first structure lost its time
+---------------------------------------
+
+The routed slice-route-5, read group by group (clock gate or ungated root, SPEF), clocked its
+flops from 223 to 336 ps. Leaf nets added 1 to 4 ps each; the spread lay above the leaves. The
+tree step had built each gate's tree on its own and, below its last H-tree level, let one
+BUFx24 drive up to 19 BUFx24 leaves (2.27 fF of input each) over a quadrant, whose inputs then
+arrived 5 to 43 ps apart::
+
+    clkbuf_2_2_0_clock_free  BUFx24  in 204.7 out 237.8 -> 19 bufs, kid inputs 257 ... 281
+    u_drain.g_order[0] (29 flops)     sinks 225.1 .. 226.9
+    clock_free_root (1,070 flops)     sinks 245.2 .. 335.7
+
+Small gated groups (the order queue's 29 flops) ended 110 ps before the ungated flops. The
+routed clock nets ran on M2 and M3 at the leaves and on M4 and M5 above them, so the tree's M5
+wire estimate was right for the upper nets.
+
+At the top, the routed trunk reached the slice pins at 354 to 380 ps. Its nets ran on M4
+(203 um of ``clock_trunk``), M6, M5 and, for the east slice branches, M2 (203 um): the flow's
+``MIN_CLK_ROUTING_LAYER`` is not read by the installed ORFS, so nothing held the trunk to the
+M6 and M7 that its delay had been derived for.
+
+Slice trials
+------------
+
+Each trial ran the slice's tree step on slice-route-5's placement in a scratch work folder
+(2 or 3 threads), and read the flops' arrival with ``set_wire_rc -clock -layer M5``. The same
+reading of slice-route-5's own tree step gave 222.7 to 322.4 ps (99.7 ps), against 112.8 ps
+once routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change to the tree step
+     - Flops (ps)
+     - Spread (ps)
+     - Hold buffers after the tree
+   * - slice-route-5
+     - leaves of 20 within 50 um, BUFx12f to BUFx24
+     - 222.7 to 322.4
+     - 99.7
+     - 2,360
+   * - v1
+     - two levels of sink clustering
+     - same as slice-route-5
+     - 99.7
+     - (not read)
+   * - v2
+     - two levels, buffers every 30 um
+     - tree step failed in repair (ODB-1200) after setup fell to -38 ps
+     -
+     -
+   * - v3
+     - leaves of 12 within 25 um, balanced levels
+     - 222.7 to 324.2
+     - 101.4
+     - 2,625
+   * - v4
+     - BUFx12 leaves
+     - 222.7 to 305.7
+     - 83.0
+     - 1,951
+   * - v5
+     - BUFx8 leaves of 12 within 25 um
+     - 222.7 to 313.7
+     - 90.9
+     - 2,061
+   * - a2, first version
+     - v4, one ungated root a third, BUFx2 ahead of early leaves with the
+       reference taken again each round
+     - 311.4 to 365.7 (latest leaf 277 to 344 ps in five rounds)
+     - 54.3
+     - 2,595
+   * - a2, leaves only
+     - reference fixed before the rounds; a leaf is a buffer that drives
+       flops alone
+     - 213.4 to 281.5 (leaves 247 to 277)
+     - 68.1
+     - 1,880
+   * - a2, no dummy loads
+     - tree step without dummy loads, so that no inverter hides a leaf
+     - 217.7 to 281.5
+     - 63.8
+     - 1,795
+   * - slice-cts-6 (flow)
+     - and a BUFx2 ahead of each early flop that a tree buffer drives beside
+       other buffers
+     - 240.8 to 281.5
+     - 40.6
+     - 1,796
+
+The first version of the delay step ran away: it took the latest leaf again after every round,
+and a BUFx2 put ahead of a buffer that also drove a few flops delayed that buffer's whole subtree,
+which then became the latest. A leaf is now a buffer that drives flops alone, and the reference
+is fixed before the first round. The step adds 184 BUFx2 ahead of leaves and 19 ahead of single
+flops. The macros stay on the slice's root, at 218 to 230 ps against a flop mean of 262 ps.
+
+Hold buffers after the tree step by class (``scripts/hold_buffers.py``)::
+
+                     input ports   scan   functional   all
+    slice-route-5        860        804      696       2,360
+    slice-cts-6          829        579      388       1,796
+
+Scan and functional hold buffers fell by a third and a half. The input-port ones stayed, since
+the slice's inputs have no minimum delay and the flops still end up to 17 ps after their mean.
+
+Top trials
+----------
+
+Each trial ran the top's tree step on top-route-3's placement and slice views, and read the
+slice pins' arrival with the clock wire estimate at single width (M6 and M7, 12.2 mohm/um and
+0.162 fF/um) and at double width and spacing (6.1 mohm/um, 0.194 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Slice pins, single width (ps)
+     - Slice pins, double width (ps)
+   * - top-route-3: BUFx12f every 140 um, seven stages
+     - 348.0 to 349.9
+     - 318.4 to 319.9
+   * - top-cts-t2: BUFx12f every 210 um, five stages
+     - 351.9 to 353.6
+     - 302.0 to 303.4
+   * - top-cts-t3: BUFx24 every 210 um
+     - 387.6 to 390.2
+     - 324.2 to 326.1
+
+The flow now routes the trunk at double width and double spacing, and holds every clock net that
+drives no register to M6 and M7 (``flow/wcc_top/grt_clock_layers.tcl``), with BUFx12f repeaters
+every 210 um. At 210 um the tree step's long-wire repair split the trunk's do-not-touch
+segments (RSZ-3006), so it is no longer asked for. The figures are estimates until the routed
+pair is measured; the balance of the band's groups reads the single-width estimate, which only
+moves the band and the slices together.
+
+Not checked here: the routed layers of the new trunk (``scripts/trunk_layers.py`` reads them on
+the routed top), the clock slew at each pin, and any figure at FF.
