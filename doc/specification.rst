@@ -984,6 +984,13 @@ top's from the mean clock arrival. Every minimum delay is zero, because the
 top times hold into and out of the slice again against the slice's own
 timing view, and the flat timing of both levels is checked as well.
 
+The top's earliest launch bounds the band inputs' minimum delay from below.
+In the flat timing of top-route-3 with slice-route-5 at FF, the earliest band
+input reached a slice's port buffer 10.6 ps (``u_slice7``) and 11.0 ps
+(``u_slice0``) after that slice's mean register arrival, so a minimum delay
+of zero is 10 ps on the safe side. The slice keeps zero until a routed pair
+of the second clock structure gives the figure again.
+
 .. list-table::
    :header-rows: 1
 
