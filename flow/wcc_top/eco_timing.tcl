@@ -1,0 +1,7 @@
+# Top timing ECO
+
+# The top's own hook (PRE_DETAIL_ROUTE_TCL, route_connect.tcl) connects the supply pins of
+# the do-not-touch clock cells before the router runs again.
+set ::eco_setup_margin 5
+set ::eco_hold_margin 5
+source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
