@@ -58,7 +58,8 @@ cd "$root"
 synth_inputs=(rtl/*.sv rtl/models/*.sv designs/*.json flow/$level/config.mk constraints/$level.*
               flow/platform/make_platform.sh)
 if [[ $level == wcc_top ]]; then
-  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py)
+  synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py
+                flow/wcc_slice/views_pin_slew.py)
 fi
 synth_hash=$(hash_files "${synth_inputs[@]/#/$root/}")
 arguments_hash=$(printf '%s\n' "$@" | sha256sum | cut -c1-64)
