@@ -80,6 +80,28 @@ proc flavour {master} {
   return [list $master ""]
 }
 
+# Give every net that shares its name with an instance a name of its own
+# insert_buffer names a new buffer and its output net alike (clock_delay5354), which a
+# Verilog netlist cannot hold, so sign-off's netlist reader stops on them.
+if {$step eq "names"} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] == "NULL"} {
+      continue
+    }
+    set new "${name}_net"
+    while {[$block findNet $new] != "NULL" || [$block findInst $new] != "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+  say "names: $renamed nets renamed that an instance shared"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 if {$step eq "measure"} {
   constrain $mode
   set rows [slacks]

@@ -85,11 +85,11 @@ proc table {} {
   }
 }
 
-# Pass the database on when no mode needed a repair
+# Pass the database on when no mode needed a repair, with unique net names
 if {$input eq $routed} {
-  file copy -force $routed $final
+  session names - $routed $final
   table
-  puts "eco: nothing violates in [join $modes { or }], 5_route_routed.odb goes on unchanged as 5_route.odb"
+  puts "eco: nothing violates in [join $modes { or }], 5_route_routed.odb goes on with its wires unchanged as 5_route.odb"
   exit
 }
 
@@ -114,5 +114,5 @@ lassign $totals hold setup resized swapped
 puts "eco: in all $hold hold buffers, $setup setup buffers, $resized resized, $swapped Vt-swapped"
 puts "eco: [lindex [figures drc] 0 0] routing violations, [expr {[clock seconds] - $start}] s"
 
-file copy -force $repaired $final
+session names - $repaired $final
 puts "eco: wrote 5_route.odb"
