@@ -199,3 +199,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,175
      - `make signoff <make_signoff.rst>`_
+   * - slice-route-6
+     - wcc_slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 3,971
+     - `slice routing <slice_route.rst>`_

@@ -262,3 +262,75 @@ the routed leaf runs on M2, M3 and M4 (about 24, 35 and 20 um), so the estimate 
 most 20 sinks a leaf (``flow/wcc_slice/cts_build.tcl``), which reruns the slice from its
 clock tree stage.
 
+
+slice-route-6
+-------------
+
+The second clock structure (``runs/clock_structure.rst``): BUFx12 leaves, one ungated root for
+each third of the slice, no dummy loads, and a BUFx2 ahead of every leaf or flop more than
+30 ps early. The flow ran from the tree step on slice-route-5's placement (same synthesis,
+floorplan and placement, stamped by content), at 6 threads: tree step 157 s, global route
+342 s, detailed route 3,475 s. The eco stage found nothing to repair in either mode::
+
+    eco: func   slow  8.6 (0.0)              unchanged              31.8 (0.0)             unchanged
+    eco: func   fast  329.7 (0.0)            unchanged              2.9 (0.0)              unchanged
+    eco: shift  fast  4530.0 (0.0)           unchanged              12.0 (0.0)             unchanged
+
+Its first sign-off stopped in the netlist reader: ``insert_buffer`` had named each delay
+buffer and its output net alike (``clock_delay5354``), which a Verilog netlist cannot hold,
+and sign-off's extraction then missed those 171 nets. The eco stage now gives such nets a name
+of their own (183 renamed) whether or not it repairs timing. The second run::
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first ``record`` reading failed on the cell area (3,970.7 um2 against 4,062.7 recorded),
+since runs/signoff.csv still held slice-route-5; the passing run rewrote it with
+``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - slice-route-5
+     - slice-route-6
+   * - Setup WNS, SS (ps)
+     - -1.6
+     - +8.2
+   * - Hold WNS, FF, func and shift (ps)
+     - -6.5
+     - +2.9
+   * - Flops' clock arrival from the pin, SS late, BUFx2 at the pin (ps)
+     - 222.9 to 335.7 (112.8)
+     - 263.4 to 319.6 (56.3)
+   * - Macros' clock arrival (ps)
+     - 242.4 to 256.9
+     - 251.8 to 273.4
+   * - Clock slew, worst pin (ps)
+     - 31.9
+     - 44.7
+   * - Hold buffers: input ports, scan, functional
+     - 981, 1,046, 996 (3,023)
+     - 912, 856, 526 (2,294)
+   * - IR drop, VDD
+     - 0.52%
+     - 0.49%
+   * - Cell area (um2)
+     - 4,062.7
+     - 3,970.7
+   * - Power at SS on the workload (mW)
+     - 76.6
+     - 76.5
+   * - Mutants caught
+     - 28 of 30
+     - 29 of 30
+
+The routed flops came 38 ps later than the tree step's estimate (281.5 ps), where the first
+structure had read 13 ps more: the delay buffers and their short nets sit on M2 and M3, which the
+M5 estimate prices low. The input-port hold buffers hardly moved, because the band inputs
+still have no minimum delay and the flops still end up to 28 ps after their mean.
+
+Not checked in this run: the insertion delay and skew across both levels and the flat timing,
+which need the routed top.
+
+.. image:: pictures/wcc_slice_route6.png
+   :width: 300
