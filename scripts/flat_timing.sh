@@ -212,6 +212,7 @@ for session in "${sessions[@]}"; do
   fi
   keys="complete unannotated_loaded_drivers setup_wns setup_tns hold_wns hold_tns inside_setup inside_hold"
   [[ $scope == flat ]] && keys+=" slices boundary_setup boundary_hold"
+  [[ $scope == flat && $mode == func ]] && keys+=" band_input_min_delay"
   for key in $keys; do
     value=$(read_figure "$name" "$key")
     if [[ ! $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
@@ -309,6 +310,12 @@ summary=$out/summary.txt
         echo "  flat hold inside the slice is more than the slice flow's HOLD_SLACK_MARGIN of $margin ps worse"
       fi
     done
+  done
+  echo
+  echo "Band inputs' earliest arrival at a slice's port buffers after that slice's mean register"
+  echo "arrival, func, in ps; the slice's constraints give them a minimum input delay of 0 ps"
+  for corner in $corners; do
+    printf '%-6s %8s\n' "$corner" "${figures[flat_func_$corner,band_input_min_delay]:--}"
   done
   echo
   if ((${#errors[@]})); then

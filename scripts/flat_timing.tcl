@@ -179,6 +179,47 @@ if {$scope eq "flat"} {
   progress "reported paths through [llength $boundary] slice pins"
 }
 
+# Measure the band inputs' earliest arrival against each slice's mean register arrival
+# This is the least input delay that the slice's constraints may give those inputs. The band
+# inputs enter the slice through its port buffers (input*). Buffers whose net names show the
+# clock, scan, settings or drain credit are left out, and any other input that is not a band
+# input only lowers the figure, so it stays a lower bound.
+if {$scope eq "flat" && $mode eq "func"} {
+  set least ""
+  foreach slice $slices {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins $slice/*/CLK] {
+      if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no register clock pin found in $slice"
+    }
+    set mean [expr {$total / $count}]
+    set earliest ""
+    foreach pin [get_pins $slice/input*/A] {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[regexp {mclk|scan|cfg|dr_credit} $net]} continue
+      foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] {
+        if {[string is double -strict $value] && ($earliest eq "" || $value < $earliest)} {
+          set earliest $value
+        }
+      }
+    }
+    if {$earliest eq ""} {
+      error "no band input arrival found in $slice"
+    }
+    set delay [expr {$earliest - $mean}]
+    if {$least eq "" || $delay < $least} {
+      set least $delay
+    }
+  }
+  record band_input_min_delay [format %.1f $least]
+  progress "band inputs arrive at least [format %.1f $least] ps after a slice's mean register arrival"
+}
+
 # Report paths inside each slice
 # A path inside a slice starts and ends on its cells and touches no pin outside it.
 if {$scope eq "flat"} {
