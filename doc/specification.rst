@@ -943,6 +943,18 @@ alone on M8 and M9. In the band and the clock channel its rails rise through
 M5 and M6 straps as in the slice, and its M7 straps join those M6 straps and
 the slices' M6 pins.
 
+The block is fed from a bump array of 40 um pitch, VDD and VSS alternating,
+and each 16 um pad feeds the M9 straps of its net below it. The top's M8 and
+M9 are 2 um straps on a 6 um pitch for each pair, the densest the deck allows,
+because M8 carried the largest share of the drop with 1.6 um straps every
+12 um. The analysis ties each slice's supply terminal to the middle column of
+its M6 pins, so six 0.544 um M7 straps stand over that column, and 0.288 um
+straps every 10.8 um feed the pins along their length. The band's and the
+channels' M7 straps are 0.288 um every 21.6 um, since the band draws about
+20 mW. On top-route-3's placement and power with this grid, the top drops
+1.63% on VDD and 1.64% on VSS, and with the slice's 0.49% the two levels
+drop about 2.1% a rail in all (runs/top_ir.rst).
+
 
 Timing budgets
 ==============
