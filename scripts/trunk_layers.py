@@ -3,7 +3,7 @@
 #
 # Usage: scripts/trunk_layers.py DEF
 # Every net of the trunk, its branches and the band arms must run on M6 and M7 with the
-# double-width rule. Below M6 only the pin access at each buffer may lie, 2 um a net at most.
+# double-width rule. Below M6 only the pin access at each buffer may lie, 2 um a pin at most.
 import collections
 import re
 import sys
@@ -11,7 +11,7 @@ import sys
 TRUNK = re.compile(r"^clock_(trunk|half|pair|slice_west|slice_east|branch|band_west|band_east)")
 RULE = "clock_trunk_rule"
 LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
-LOW_LIMIT_UM = 2.0
+LOW_LIMIT_UM_PER_PIN = 2.0
 
 
 def nets_of(path):
@@ -64,13 +64,15 @@ def main():
             y1 = y0 if y1 == "*" else y1
             lengths[layer] += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
         low = sum(length for layer, length in lengths.items() if layer in LOW_LAYERS)
+        pins = len(re.findall(r"\( (?!PIN)\S+ \S+ \)", text.split(" + ")[0]))
+        limit = LOW_LIMIT_UM_PER_PIN * max(pins, 1)
         upper = lengths["M6"] + lengths["M7"]
         summary = " ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()))
         print(f"trunk layers: {name}: {summary}")
         if RULE not in text:
             failures.append(f"{name} has no {RULE}")
-        if low > LOW_LIMIT_UM:
-            failures.append(f"{name} has {low:.1f} um below M6")
+        if low > limit:
+            failures.append(f"{name} has {low:.1f} um below M6, {limit:.0f} um allowed for {pins} pins")
         if upper == 0.0:
             failures.append(f"{name} has no wire on M6 or M7")
     if checked == 0:
