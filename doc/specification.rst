@@ -892,7 +892,12 @@ SS.
 
 The second structure therefore misses the insertion cap by about 17 ps on
 its estimates, and meets the skew cap with about 10 ps to spare. The routed
-pair decides, and the runs table records it. A third structure has to take
+pair (top-route-4 with slice-route-6, clock latency script) measured the
+slice pins at 313.6 to 320.0 ps, the slices' registers and macros 242 to
+315 ps after their pins, and the band's registers at 589.8 to 657.0 ps: an
+insertion delay of 657.0 ps at the latest register, a band leaf in the
+crowded band, and a skew of 101.3 ps. Both caps are missed, the skew by
+1.3 ps. A third structure has to take
 about 40 ps out of the insertion delay, and the candidates are the region
 buffer level (the slice pin driving the region buffers directly) and the
 trunk's last stage. The macros' early clock is what sets the skew, and

@@ -209,3 +209,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 3,971
      - `slice routing <slice_route.rst>`_
+   * - top-route-4
+     - wcc_top
+     - GDS, whole sign-off, FAIL
+     - -142.5
+     - -326.9
+     - -16.5 (func), -20.2 (shift)
+     - 0
+     - 0
+     - (see record)
+     - `top routing <top_route.rst>`_

@@ -184,3 +184,98 @@ floorplan and band are the same as top-route-2's.
 .. image:: pictures/wcc_top_final.png
    :width: 800
 
+
+top-route-4
+-----------
+
+The top on slice-route-6's views, with the second clock structure's trunk (BUFx12f every
+210 um, five stages, double width and spacing, clock nets between buffers held to M6 and M7 by
+``flow/wcc_top/grt_clock_layers.tcl``), the new power grid (``runs/top_ir.rst``), and slice views
+that carry an 80 ps transition limit on every data pin and whose slow corner is written at that
+transition. The flow ran from synthesis at 8 threads: global route 1,116 s, detailed route about
+75 minutes to zero violations. The eco stage was not run, for lack of time in the session; the
+routed database went on unchanged.
+
+Global routing needed 40% more tracks than top-route-3 (M2 40% used against 28%, M3 25% against
+16%, M4 37% against 27%), with no overflow. The cause is the pin limit: the top's repair gave
+most nets into the slice pins a buffer of their own, since the tap registers' x1 outputs do not
+reach 80 ps over the band's 20 to 40 um, and the band gained about 3,600 buffers (``place`` and
+``wire`` buffers: 8,693 against 5,080). In the crowded band the reset's distribution from the
+west end to the taps got slower, and timing repair at global route stalled::
+
+    0* | ... | -394.683 | -72708.9 | -5986.6 | 87 | u_tap0/fl_buf[0]$_DFF_P_/D
+    final | 4 | 293 | 32 | 2 | 15 | +0.0% | -158.662 | -68936.7 | -386.4 | 10 | u_tap7/wr_valid$_SDFF_PN0_/D
+
+Sign-off (``signoff run --record``)::
+
+    FAIL  electrical  slew/func/SS: 3 pins over; worst u_tap0/_1237_/A2 0.3341 ns (at most 0.32)
+    FAIL  slack       setup/func/SS: -0.14251 ns, u_mclk_reset_sync.sync_n$_DFF_PN0_/QN to
+                      u_tap7/wr_valid$_SDFF_PN0_/D; 8 of 13183 endpoints miss
+                      hold/func/FF: -0.016516 ns; 67 of 13180 endpoints miss
+                      hold/shift/FF: -0.020151 ns, mrst_n to u_cdc_counters/full_count[21]; 77 miss
+    FAIL  clocks      slew/func/TT: 84.401 ps (at most 60), u_tap2/wr_be[11]$_DFF_P_/CLK; 3 pins
+    OPEN  ir          drop/VSS: 2.1421 % (at most 2), 13.5 mV at place17723 (682.425, 141.48)
+    PASS  lvs, routing, gatesim, equiv, crossings, mutants and the rest
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-3 with slice-route-5
+     - top-route-4 with slice-route-6
+   * - mclk insertion delay, SS late, latest register (clock latency script)
+     - 710.5 ps
+     - 657.0 ps (u_tap2/wr_be[11])
+   * - mclk skew, SS late
+     - 143.1 ps
+     - 101.3 ps
+   * - Slice pins' clock arrival, SS late
+     - 353.9 to 379.9 ps
+     - 313.6 to 320.0 ps
+   * - Slice registers and macros from their pin, SS late
+     - 214 to 327 ps
+     - 242 to 315 ps
+   * - Band registers, SS late
+     - 629.5 to 692.9 ps
+     - 589.8 to 657.0 ps
+   * - Static IR drop, VDD / VSS
+     - 5.89% / 5.54%
+     - 1.63% / 2.14%
+   * - Setup WNS, func SS
+     - +16.1 ps
+     - -142.5 ps (reset paths across the row)
+   * - Hold WNS, FF, func / shift
+     - +8.7 / -17.7 ps
+     - -16.5 / -20.2 ps
+   * - Hold buffers: input ports, scan, functional
+     - 3,805, 1,750, 2,555 (8,110)
+     - 2,018, 1,424, 2,496 (5,938)
+   * - Trunk nets with wire below M6 beyond pin access (``scripts/trunk_layers.py``)
+     - 31 of 31 checked, 65 faults
+     - 23 faults in 28 nets
+   * - SLVT instances
+     - 0
+     - 0 of 214,743 (routed) and 19,014 (synthesized)
+
+The trunk now reaches the slices 50 ps sooner, and the slice's tree spreads its registers over
+half as much, so the skew fell from 143.1 to 101.3 ps and the insertion delay from 710.5 to
+657.0 ps. Both still miss. The latest register is a band leaf with 84 ps of clock slew in the
+crowded band, and the band's registers now end 22 ps after the slices' latest. The routed trunk
+kept the double-width rule, but the global router's clock layer range did not hold every net:
+the slice branches (whose nets end on the slices' clock pins, so the router counts them as
+leaves) run on M4 and M2, and ``clock_trunk_2``, ``clock_branch0`` and ``clock_branch2`` on M4
+and M3.
+
+The flat timing (``scripts/flat_timing.sh``) failed setup on the same reset paths, boundary
+setup by 26.3 ps and hold at FF by 16.5 ps; hold inside the slices read the same flat and alone.
+The band inputs reached the slices' port buffers 0.7 ps before the slices' mean register
+arrival at FF, so the slice's minimum input delay of zero is 0.7 ps optimistic here.
+
+What follows: the slice pin limit has to cost less band area (a stronger tap output, or a
+looser limit with the slow view written at it), the slice branches must be held to M6 and M7
+by other means than the router's clock layer range, the band's groups must be balanced to the
+slices' routed figures, and the eco stage must run on the top. The lowest VSS rail of the band
+needs the same fix as the lowest VDD rail had.
+
+.. image:: pictures/wcc_top_route4.png
+   :width: 800

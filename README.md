@@ -8,30 +8,29 @@ read-modify-write. A flush-ordering queue acknowledges each query-sync flush onc
 write to its buffer has left the block. Register access is by AHB-Lite. The block is built in
 ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
-![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_final.png)
+![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_route6.png)
 
-![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_final.png)
+![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route4.png)
 
-**Status: not signed off.** Both levels have been taken to GDS and through the whole `signoff` in both modes. `make signoff` has been run once from a clean checkout: the slice's verdict is SIGNOFF OPEN (25 checks pass; setup and hold misses of a few ps are listed), and the top's is SIGNOFF FAIL (25 checks pass; IR drop and shift-mode hold fail). The project's clock latency and flat timing scripts fail too. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice signs off: slice-route-6, built by the committed flow in place, gives SIGNOFF PASS at `wcc_slice` (28 checks). The top does not: top-route-4 on that slice gives SIGNOFF FAIL at `wcc_top`, on setup (-142.5 ps on reset paths across the row), hold in both modes, slew and clock slew in the band, and IR drop on VSS (2.14% against 2%). The clock latency and flat timing scripts fail too. `make signoff` from a clean checkout has not been run on these layouts; its one run so far (slice-route-5, top-route-3) is recorded in [runs/make_signoff.rst](runs/make_signoff.rst). The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
-*estimate* rest on the macros' typical-only timing views. slice-route-5 and top-route-3 are the
-layouts of the one `make signoff` run ([runs/make_signoff.rst](runs/make_signoff.rst)), which
-the repository now builds; slice-route-4 and top-route-2 were built by hand just before it,
-slice-route-4 with clock leaves of up to 30 flops.
+*estimate* rest on the macros' typical-only timing views. slice-route-6 and top-route-4 are the
+latest layouts, built in place by the committed flow with the second clock structure; the top's
+eco stage was not run on top-route-4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +10.1 ps (slice-route-4); -1.6 ps on one path into the tag macro (slice-route-5) | slice-route-4, slice-route-5 |
-| Hold at FF, slice | 8 ps uncertainty | +6.0 ps with 2,397 hold buffers (slice-route-4); -6.5 ps on 12 input paths with 3,023 (slice-route-5) | slice-route-4, slice-route-5 |
-| Clock slew, slice | 60 ps at TT | 74.7 ps at 14 pins (slice-route-4); met (slice-route-5) | slice-route-4, slice-route-5 |
-| mclk setup and hold, top | as above | func setup +16.1 ps, hold +8.7 ps at FF with 2,772 hold buffers; shift hold -17.7 ps at FF on 1 path from `mrst_n` | top-route-3 |
-| Flat timing across both levels | met in both modes at SS and FF | func SS setup -24.6 ps into a slice's tag macro, shift SS hold -1.9 ps (-52.0 ps setup on `cfg_one_way` with slice-route-4) | top-route-3 with slice-route-5 |
-| Insertion delay | at most 595 ps across both levels | 710.5 ps late at SS at the latest register (700.2 ps with slice-route-4); missed | top-route-3 with slice-route-5 |
-| Skew across both levels | at most 100 ps | 143.1 ps at SS (118.5 ps with slice-route-4); missed | top-route-3 with slice-route-5 |
-| SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,160 slice cells, 19,014 and 208,659 top cells, fill included) | slice-route-4, top-route-2 |
+| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +8.2 ps in both modes | slice-route-6 |
+| Hold at FF, slice | 8 ps uncertainty | +2.9 ps in both modes, with 2,294 hold buffers (912 on input ports, 856 on scan, 526 functional; 3,023 in slice-route-5) | slice-route-6 |
+| Clock slew, slice | 60 ps at TT | 44.7 ps at the worst pin | slice-route-6 |
+| mclk setup and hold, top | as above | func setup -142.5 ps on 8 reset paths across the row (+16.1 ps in top-route-3); hold -16.5 ps at FF in func and -20.2 ps in shift; 5,938 hold buffers (8,110 in top-route-3) | top-route-4 |
+| Flat timing across both levels | met in both modes at SS and FF | func SS setup -142.5 ps (the top's reset paths), boundary setup -26.3 ps, hold -16.5 ps at FF; hold inside the slices equal flat and alone | top-route-4 with slice-route-6 |
+| Insertion delay | at most 595 ps across both levels | 657.0 ps late at SS at the latest register (710.5 ps with the first structure); missed | top-route-4 with slice-route-6 |
+| Skew across both levels | at most 100 ps | 101.3 ps at SS (143.1 ps with the first structure); missed | top-route-4 with slice-route-6 |
+| SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,387 slice cells, 19,014 and 214,743 top cells, fill included) | slice-route-6, top-route-4 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
 | Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
@@ -41,8 +40,8 @@ slice-route-4 with clock leaves of up to 30 flops.
 | Writes that each evict a line | (design review R15) | 400 per 1,000 cycles to one slice, 2,000 over all eight | bench, +test=evict |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
-| Static IR drop, slice | 1% | 0.52% on VDD (0.49% in slice-route-4) | slice-route-5 |
-| Static IR drop, top | 2%, fed at the bumps | 5.89% on VDD, 5.54% on VSS, at the slices; missed | top-route-3 |
+| Static IR drop, slice | 1% | 0.49% on VDD | slice-route-6 |
+| Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD, 2.14% on VSS at the band's lowest row; VSS missed (5.89% and 5.54% in top-route-3) | top-route-4 |
 | Power | | slice 76.6 mW, block 631.5 mW at SS on the workload (estimate) | slice-route-5, top-route-3 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-5, top-route-3 |
 | Scan | every chain shifts | all 36 chains pass on the routed netlists: 32 of 1,345 flops through the slices, 3 of 1,691 and 1 of 175 in the top | top-route-2 with slice-route-4 |
@@ -89,23 +88,21 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 
 ## What is open
 
-- Neither level signs off. At the slice, slice-route-4 failed only clock slew at TT (74.7 ps on
-  one leaf of 30 flops), and slice-route-5, with leaves of at most 20 flops, meets slew but
-  misses hold at FF by 6.5 ps on input paths and setup by 1.6 ps on one path into the tag
-  macro. The flow's estimate of the leaves' wires (M5) is lower than what they route on (M2
-  to M4), which moves the registers' clock arrivals after the repairs.
-- At the top, shift-mode hold misses by 17.7 ps at FF on a path from `mrst_n` (1.5 ps on two
-  other paths in top-route-2), because the flow times only the functional constraints, in
-  which the reset pins have no hold check.
-- The top's static IR drop is 5.9% against 2% when fed at the bumps. The block draws about
-  4.2 W/mm2 at SS, mostly in the slices, and the top's M7 to M9 straps are too thin for it.
-- The flat timing misses setup by 24.6 ps into a slice's tag macro (52 ps on `cfg_one_way`
-  with slice-route-4) while the top alone meets it: the slice's views give scalar input
-  constraints at an ideal input transition, and the slice pins see up to 304 ps.
-- The clock insertion delay (711 ps against 595) and skew (143 ps against 100) across both
-  levels miss by a margin that needs a shorter trunk and a tighter slice tree.
-- A timing ECO on the routed database did not route cleanly and is not in the flow; the flow's
-  `eco` stage passes the routed database on unchanged.
+- The top does not sign off. In top-route-4 setup misses by 142.5 ps on the reset's paths from
+  the west end to the taps: the 80 ps transition limit at the slice pins made the top's repair
+  add about 3,600 buffers in the band, global routing needed 40% more tracks, and the long
+  paths through the band got slower. The same crowding gives the band three pins over the
+  320 ps slew limit and a clock leaf with 84 ps of clock slew against 60.
+- Hold at the top misses by 16.5 ps in func and 20.2 ps in shift at FF. The eco stage, which
+  repairs both modes on the routed database and took slice-route-5's misses to +2.9 ps, was not
+  run on top-route-4 for lack of time; it re-routes the whole level (about an hour).
+- The clock insertion delay (657 ps against 595) and skew (101.3 ps against 100) across both
+  levels still miss with the second clock structure. Part of the trunk still routes below M6
+  (the trunk layer check fails), and the band's registers end after the slices'.
+- The top's IR drop on VSS is 2.14% against 2% at the band's lowest row, whose rail is fed
+  along the rail only; VDD is 1.63%.
+- In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
+  clock edge through the gate with its enable held), so it relies on the func repair there.
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
