@@ -215,7 +215,13 @@ Sign-off (``signoff run --record``)::
                       hold/shift/FF: -0.020151 ns, mrst_n to u_cdc_counters/full_count[21]; 77 miss
     FAIL  clocks      slew/func/TT: 84.401 ps (at most 60), u_tap2/wr_be[11]$_DFF_P_/CLK; 3 pins
     OPEN  ir          drop/VSS: 2.1421 % (at most 2), 13.5 mV at place17723 (682.425, 141.48)
+    FAIL  drc         rule/M6.W.3: 46 of 'M6 vertical width may not be an even integer multiple
+                      of its minimum width' at (409.95, 160.59) and 45 more; rule/M7.W.3: 13
     PASS  lvs, routing, gatesim, equiv, crossings, mutants and the rest
+    SIGNOFF FAIL wcc_top (not signed off): 24 passed; failed: drc, slack, clocks, electrical; open: ir
+
+The DRC markers lie on the trunk's jogs: the deck forbids a width that is an even multiple of the
+layer's minimum, and the trunk's rule doubles it. The flow's own router did not flag them.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +277,8 @@ setup by 26.3 ps and hold at FF by 16.5 ps; hold inside the slices read the same
 The band inputs reached the slices' port buffers 0.7 ps before the slices' mean register
 arrival at FF, so the slice's minimum input delay of zero is 0.7 ps optimistic here.
 
-What follows: the slice pin limit has to cost less band area (a stronger tap output, or a
+What follows: the trunk's rule must use three times the minimum width (or single width at
+double spacing), the slice pin limit has to cost less band area (a stronger tap output, or a
 looser limit with the slow view written at it), the slice branches must be held to M6 and M7
 by other means than the router's clock layer range, the band's groups must be balanced to the
 slices' routed figures, and the eco stage must run on the top. The lowest VSS rail of the band

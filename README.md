@@ -12,7 +12,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route4.png)
 
-**Status: not signed off.** The slice signs off: slice-route-6, built by the committed flow in place, gives SIGNOFF PASS at `wcc_slice` (28 checks). The top does not: top-route-4 on that slice gives SIGNOFF FAIL at `wcc_top`, on setup (-142.5 ps on reset paths across the row), hold in both modes, slew and clock slew in the band, and IR drop on VSS (2.14% against 2%). The clock latency and flat timing scripts fail too. `make signoff` from a clean checkout has not been run on these layouts; its one run so far (slice-route-5, top-route-3) is recorded in [runs/make_signoff.rst](runs/make_signoff.rst). The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice signs off: slice-route-6, built by the committed flow in place, gives SIGNOFF PASS at `wcc_slice` (28 checks). The top does not: top-route-4 on that slice gives SIGNOFF FAIL at `wcc_top`, on setup (-142.5 ps on reset paths across the row), hold in both modes, slew and clock slew in the band, DRC at the trunk's jogs, and IR drop on VSS (2.14% against 2%). The clock latency and flat timing scripts fail too. `make signoff` from a clean checkout has not been run on these layouts; its one run so far (slice-route-5, top-route-3) is recorded in [runs/make_signoff.rst](runs/make_signoff.rst). The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ eco stage was not run on top-route-4.
 | Static IR drop, slice | 1% | 0.49% on VDD | slice-route-6 |
 | Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD, 2.14% on VSS at the band's lowest row; VSS missed (5.89% and 5.54% in top-route-3) | top-route-4 |
 | Power | | slice 76.6 mW, block 631.5 mW at SS on the workload (estimate) | slice-route-5, top-route-3 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-5, top-route-3 |
+| DRC and LVS | no class of error beyond a stock block's | slice: pass; top: LVS passes, DRC fails with 59 width markers at the trunk's jogs (passed in top-route-3) | slice-route-6, top-route-4 |
 | Scan | every chain shifts | all 36 chains pass on the routed netlists: 32 of 1,345 flops through the slices, 3 of 1,691 and 1 of 175 in the top | top-route-2 with slice-route-4 |
 
 ## Using the repository
@@ -99,6 +99,8 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 - The clock insertion delay (657 ps against 595) and skew (101.3 ps against 100) across both
   levels still miss with the second clock structure. Part of the trunk still routes below M6
   (the trunk layer check fails), and the band's registers end after the slices'.
+- The trunk's double-width rule breaks the deck's rule that a width may not be an even multiple
+  of the layer's minimum (59 markers on M6 and M7 at its jogs), so top-route-4 fails DRC.
 - The top's IR drop on VSS is 2.14% against 2% at the band's lowest row, whose rail is fed
   along the rail only; VDD is 1.63%.
 - In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
