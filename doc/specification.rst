@@ -820,12 +820,13 @@ mean arrival from their pin.
 
 The router holds every clock net that drives no register to M6 and M7, and
 the trunk, its branches and the band arms are routed at double width and
-double spacing. The deck forbids a width that is an even multiple of the
-layer's minimum, which the double-width jogs break (top-route-4), so the
-rule's width is to become three times the minimum. Double width halves the wire's resistance, and the spacing
+double spacing. Double width halves the wire's resistance, and the spacing
 of 210 um is the shortest that reaches the middle of the row in two segments
 and each half in one. The flow's clock wire estimate for the top uses M6 and
-M7 at single width, so it reads the trunk about 50 ps slow.
+M7 at single width, so it reads the trunk about 50 ps slow. The deck forbids
+a width that is an even multiple of the layer's minimum, which the
+double-width jogs break (top-route-4), so the rule's width is to become three
+times the minimum.
 
 Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
 third of the slice's height. Those drive the slice's 23 clock gates and one
