@@ -1,29 +1,10 @@
 #!/usr/bin/env python3
-"""Per-layer static IR drop of a rail and its map, from a PSM run (analyze_power_grid).
-
-The analysis writes the instance voltages (-voltage_file) and the current of every
-resistor (-em_outfile, magnitudes only); write_pg_spice writes every resistor with its
-value. From |I| and R each resistor's voltage step is known but not its sign. The node
-voltages follow exactly by a best-first walk from the feed points: on a supply net fed at
-fixed points and drawing current everywhere else, every other node has a neighbour
-upstream of it, and taking next the node whose candidate (neighbour's voltage less the
-step) is highest always takes a node from its upstream neighbour (as Dijkstra's walk).
-
-It prints, per metal layer, the worst and mean drop of the grid nodes on that layer, and
-per via level the largest step across it; the layer-by-layer break-down of the path to
-the worst node; and each level's share of the current-weighted mean drop (sum I^2 R over
-the level, divided by the net's current; the shares add up to the mean drop at the
-loads). It draws a PNG: the layout outline with the slices, coloured by drop.
-
-Run with $PYTHON_EXE (numpy and pandas only):
-  $PYTHON_EXE scripts/ir_map.py --spice VDD.sp --current VDD.current.csv \
-    --voltage VDD.voltage.csv --net VDD --def final.def --png runs/pictures/wcc_top_ir_VDD.png
-
-The feed points are read from the netlist (its BPinNode nodes); --sources only compares them
-with a sources TOML. The netlist comes from write_pg_spice in the same session, after
-analyze_power_grid; it stops with an error at the sinks, after all the resistors, which is
-all this needs. The current-weighted shares add up to the loads' current-weighted mean drop.
-"""
+# Per-layer static IR drop and its map
+#
+# Usage: $PYTHON_EXE scripts/ir_map.py --spice VDD.sp --current VDD.current.csv \
+#          --voltage VDD.voltage.csv --net VDD --def final.def --png runs/pictures/wcc_top_ir_VDD.png
+# The current file of analyze_power_grid holds magnitudes only, so the node voltages are rebuilt
+# by a best-first walk from the feed points over the resistors of write_pg_spice's netlist.
 
 import argparse
 import heapq
@@ -200,7 +181,7 @@ def write_png(path, image):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Per-layer static IR drop and its map")
     parser.add_argument("--spice", required=True, help="write_pg_spice netlist of the net")
     parser.add_argument("--current", required=True, help="analyze_power_grid -em_outfile")
     parser.add_argument("--voltage", required=True, help="analyze_power_grid -voltage_file")
