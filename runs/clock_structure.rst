@@ -146,3 +146,23 @@ moves the band and the slices together.
 
 Not checked here: the routed layers of the new trunk (``scripts/trunk_layers.py`` reads them on
 the routed top), the clock slew at each pin, and any figure at FF.
+
+Outcome on the routed pair
+--------------------------
+
+slice-route-6 and top-route-4 (records in slice_route.rst and top_route.rst) measured, with the
+clock latency script on both levels' extracted parasitics::
+
+    flat     SS     all                    48275     657.0     555.7    101.3     482.4
+    flat     SS     top registers           5075     657.0     589.8     67.2     510.8
+    flat     SS     slice registers        43040     634.7     567.4     67.3     486.5
+    flat     SS     macros                   160     589.5     555.7     33.8     482.4
+    top      SS     slice clock pins           8     320.0     313.6      6.4     270.5
+    SS insertion delay 657.0 ps is over the limit of 595 ps
+    SS skew 101.3 ps is over the limit of 100 ps
+
+The trunk reached the slice pins 50 ps sooner than the first structure's, and within 6.4 ps of
+each other. The slices' registers spread over 56 ps from their pin, half the first structure's,
+but came 38 ps later than the tree step's estimate. The latest register is a band leaf whose
+clock slew is 84 ps in a band crowded by the slice pin limit's buffers. This is the second of
+the three attempts that the insertion and skew caps get before they are called missed.
