@@ -58,7 +58,7 @@ Build output goes to `build/`.
 | `make bench` | the testbench on the RTL at both levels, with the locked limits and design rules |
 | `make model` | the reference model's self-check and the two Murphi models (outside CI, needs the package `rumur`) |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views, `make slice-views-final`) |
-| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC), and their manifest with sizes and checksums in `runs/handoff_manifest.txt` |
 | `make signoff` | rebuilds both levels to GDS, runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks; about three hours, summary in `build/signoff-all/summary.txt` |
 | `make scan-sim`, `make flat-timing`, `make clock-latency`, `make xcheck` | the project's own checks one at a time |
 
