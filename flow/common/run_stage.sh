@@ -73,6 +73,8 @@ layout_hash_for() {
   for file in flow/$level/* flow/common/*; do
     name=$(basename "$file")
     [[ $name == run_stage.sh ]] && continue
+    # The slice's view writers read the finished layout and feed the top's synthesis key
+    [[ $name == views* ]] && continue
     skip=0
     for later in "${late_stages[@]}"; do
       [[ $name == "${later}_"* ]] || continue

@@ -29,9 +29,13 @@ case $VIEW_MODE in
 esac
 export PLATFORM_DIR=$root/build/platform/asap7
 
-# Hold the top's nets into the slice pins to 80 ps, which a BUFx2 meets over the band's
-# 20 um at SS
-export VIEW_PIN_SLEW=80
+# Hold the top's nets into the slice pins to 150 ps. Every slice input meets a BUFx2 at
+# the pin, and the slow view is written at this transition, so the top's timing sees the
+# slower first stage. At 80 ps (top-route-4) the top's repair, which keeps 20% of a slew limit
+# in hand, gave most nets into the slice pins a buffer of their own, since the tap registers'
+# x1 outputs do not reach 64 ps over the band's 20 to 40 um: about 3,600 buffers more in the
+# band, 40% more global-route tracks and 142 ps of setup lost on the reset paths through it.
+export VIEW_PIN_SLEW=150
 mkdir -p "$VIEW_DIR"
 rm -f "$VIEW_DIR/wcc_slice_latency.txt"
 
