@@ -5,6 +5,16 @@ if {![info exists ::env(WCC_SLICE_LATENCY_PS)] || ![string is double -strict $::
   error "cts_balance: no slice latency; write the slice views of a routed slice first"
 }
 set slice_latency $::env(WCC_SLICE_LATENCY_PS)
+
+# Estimate the clock wires as the trunk's: M6 and M7 at three times the width
+# (grt_clock_layers.tcl), a third of the resistance of the single-width wire
+# that the flow's estimate takes, at the same capacitance. At single width the
+# estimate read the trunk about 50 ps slow, so the band's groups were delayed
+# to a slice total that the routed slices never reached, and the band's
+# registers ended 22 ps after the slices' latest (top-route-4). The band's own
+# trees below its gates route on M2 to M4 and read a few ps fast this way.
+set_wire_rc -clock -resistance [expr {(1.18619e-02 + 1.25311e-02) / 2 / 3}] \
+  -capacitance [expr {(1.76146e-01 + 1.47030e-01) / 2}]
 set ::clock_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::clock_delay_slow [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set ::clock_delay_count 0
@@ -263,3 +273,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts balance: $::clock_delay_count delay buffers made for [llength $groups] groups"
+
+# Give the repairs that follow the flow's clock wire estimate again
+set_wire_rc -clock -layers {M6 M7}

@@ -34,17 +34,67 @@ proc clock_buffer {name master x y input} {
 }
 
 # Drive a wire from one point to another, with a buffer at its start and
-# repeaters no more than the spacing apart, and return the net at its end
-proc clock_line {name input x0 y0 x1 y1} {
+# repeaters no more than the spacing apart, and return the net at its end.
+# With at_end set, the buffers stand at the end of each segment instead, so
+# that the net from the last one is short.
+proc clock_line {name input x0 y0 x1 y1 {at_end 0}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil(double($length) / $::clock_trunk(spacing))))}]
   set net $input
   for {set k 0} {$k < $count} {incr k} {
-    set x [expr {$x0 + ($x1 - $x0) * $k / $count}]
-    set y [expr {$y0 + ($y1 - $y0) * $k / $count}]
+    set step [expr {$k + $at_end}]
+    set x [expr {$x0 + ($x1 - $x0) * $step / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $count}]
     set net [clock_buffer "${name}_[expr {$k + 1}]" $::clock_trunk(repeater) $x $y $net]
   }
   return $net
+}
+
+# Return the supply straps of one layer as {low high} spans across their
+# direction, for straps that overlap a window
+proc strap_spans {layer_name xlo ylo xhi yhi} {
+  set spans {}
+  foreach name {VDD VSS} {
+    foreach swire [[$::clock_trunk(block) findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {[$box xMax] <= $xlo || [$box xMin] >= $xhi || [$box yMax] <= $ylo || [$box yMin] >= $yhi} {
+          continue
+        }
+        if {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        } else {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# Return the site-grid coordinate between lo and hi that lies farthest from
+# every span. The trunk's wide, double-spaced wires need several free tracks:
+# in top-route-4 the global router put two branches on M7 over a supply strap
+# in their channel and the trunk on M6 over the clock channel's strap pair, and
+# the detailed router, finding no room there, took them down to M3 and M4.
+proc clear_coordinate {lo hi spans} {
+  set best $lo
+  set best_gap -1
+  set site $::clock_trunk(site)
+  for {set c [expr {($lo / $site + 1) * $site}]} {$c < $hi} {incr c $site} {
+    set gap [expr {min($c - $lo, $hi - $c)}]
+    foreach span $spans {
+      lassign $span a b
+      set gap [expr {min($gap, $c < $a ? $a - $c : ($c > $b ? $c - $b : 0))}]
+    }
+    if {$gap > $best_gap} {
+      set best $c
+      set best_gap $gap
+    }
+  }
+  return [list $best $best_gap]
 }
 
 # Find the clock net and the slices' clock pins, west to east
@@ -70,10 +120,19 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Put the trunk on the middle row of the clock channel
+# Put the trunk on the middle row of the clock channel, and check that its
+# M6 is clear of the supply straps there (pdn.tcl puts the channel's M6 pair
+# at the channel's foot)
 set slice_bottom [[[lindex $slices 0 1] getBBox] yMin]
 set rows [expr {($slice_bottom - [$core yMin]) / $row_height}]
 set trunk_y [expr {[$core yMin] + ($rows / 2) * $row_height}]
+foreach span [strap_spans M6 [$core xMin] [$core yMin] [$core xMax] $slice_bottom] {
+  lassign $span a b
+  if {$b > $trunk_y - $row_height && $a < $trunk_y + 2 * $row_height} {
+    utl::error FLW 932 "clock trunk: an M6 supply strap ([expr {$a / double($dbu)}] to\
+      [expr {$b / double($dbu)}] um) lies within a row of the trunk's row"
+  }
+}
 
 # Run the trunk from the corner to the middle of the row
 set pin_x [lmap pin $pins {lindex $pin 0}]
@@ -95,13 +154,31 @@ foreach half {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2}]
     set pair_net [clock_line clock_pair$index $half_net $half_x $trunk_y $pair_x $trunk_y]
+    # Each slice's buffer stands under its pin, so that the pair net, which
+    # the router holds to M6 and M7, carries the run along the channel, and
+    # the net into the slice pin, which it routes as a leaf on any layer, is
+    # a few um long. In top-route-4 the buffers stood at the pair node and
+    # the 52 um to each pin ran on M4.
     foreach pin $pair_pins side {west east} {
-      set slice_net [clock_line clock_slice_$side$index $pair_net $pair_x $trunk_y [lindex $pin 0] $trunk_y]
+      set slice_net [clock_line clock_slice_$side$index $pair_net $pair_x $trunk_y [lindex $pin 0] $trunk_y 1]
       [lindex $pin 1] connect $slice_net
     }
-    set branch_net [clock_line clock_branch$index $pair_net $pair_x [expr {$trunk_y + $row_height}] \
-      $pair_x $band_y]
-    lappend branches [list $pair_x $branch_net $index]
+    # The branch runs up the channel on M7 where the channel is farthest from
+    # the supply straps
+    set west_box [[lindex $slices [expr {2 * $index}] 1] getBBox]
+    set east_box [[lindex $slices [expr {2 * $index + 1}] 1] getBBox]
+    set channel_lo [expr {[$west_box xMax] + round(1.0 * $dbu)}]
+    set channel_hi [expr {[$east_box xMin] - round(1.0 * $dbu)}]
+    lassign [clear_coordinate $channel_lo $channel_hi \
+      [strap_spans M7 $channel_lo $slice_bottom $channel_hi $slice_top]] branch_x gap
+    if {$gap < round(1.0 * $dbu)} {
+      utl::error FLW 933 "clock trunk: channel $index has no M7 room 1 um clear of the supply straps"
+    }
+    puts [format "clock trunk: branch %d at x = %.3f um, %.3f um from the nearest M7 strap" \
+      $index [expr {$branch_x / double($dbu)}] [expr {$gap / double($dbu)}]]
+    set branch_net [clock_line clock_branch$index $pair_net $branch_x [expr {$trunk_y + $row_height}] \
+      $branch_x $band_y]
+    lappend branches [list $branch_x $branch_net $index]
   }
 }
 

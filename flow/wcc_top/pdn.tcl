@@ -13,6 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # minutes a pass at 4 threads, and the 45 violations it left after eight passes were all M3
 # wires against those pads. Narrow M5 straps, as in the slice, take the rails up to M6 straps,
 # and only the M6 straps meet M7. One M6 pair lies in the clock channel, the rest in the band.
+# The channel's pair stands below its middle (1.4 to 2.1 um), since the trunk runs on M6 along
+# the middle row: in top-route-4 the pair lay on that row (2.0 to 2.7 um), and the detailed
+# router, finding no room for the trunk's wide rule there, took 185 um of it down to M4. The
+# band's lowest pair then lies at 141.8 um, 1.1 um above the slices' top halo.
 # The band and the channels draw about 20 mW, so their M7 straps are 0.288 um every 21.6 um:
 # 4% of the band's M7 tracks where top-route-3's 0.544 um every 10.8 um took 13%, for no
 # change in the worst drop (runs/top_ir.rst).
@@ -27,7 +31,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
@@ -54,11 +58,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # 10.8 um keeps feeding the pins along their length, as the slice's own analysis, fed over its
 # whole pins, assumes; 0.288 um wide, as 0.544 um lowered the worst drop by 0.1 mV only; its
 # offset leaves the middle six 0.74 um clear on either side.
-# The top halo of 0.8 um (left, bottom, right, top) lets the M5 straps of the band reach the
-# lowest VDD rail (y = 141.75 um), which the 1.0 um halo cut off: those cells were fed along
-# the rail from the channels only and dropped 15 mV with the layers above M6 taken as ideal.
+# The top halo of 0.7 um (left, bottom, right, top) lets the M5 straps of the band reach the
+# lowest VSS rail (y = 141.48 um) and the lowest VDD rail (141.75 um). The 1.0 um halo cut off
+# both: those cells were fed along the rail from the channels only and dropped 15 mV with the
+# layers above M6 taken as ideal. At 0.8 um the VDD rail was reached and the VSS rail, whose
+# lower edge lies 0.8 um above the slices, was not (top-route-4: 2.14% on VSS at y = 141.48).
 define_pdn_grid -name slices -macro -cells wcc_slice -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 0.8}
+  -halo {1.0 1.0 1.0 0.7}
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 -offset 44.09 \
   -number_of_straps 3
 add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 5.13
