@@ -298,3 +298,116 @@ worked case.
      - The specification states late less late, the tree's own spread, since
        the timing checks apply the derate to every path.
      - specification
+
+Clock budget, third structure
+-----------------------------
+
+The section Clocking of the specification, with its budget for the third clock
+structure, was read against the requirements alone once the tree step of
+top-route-5 had given its estimates. The reading found twelve faults, six of
+them major. Where the fix column says open, nothing has been changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The skew is late less late. With the 5% derate on the early side
+       (0.95) and credit for the common trunk, the third structure's
+       estimates give about 94 ps inside a slice and 110 to 118 ps between
+       slices.
+     - major
+     - Open. The definition of C8 stands, and the clock latency script
+       reports late less late only. The figure with the early derate is not
+       measured.
+     - clock latency script
+   * - D2
+     - The trunk's 251 ps is a tree-step estimate, the kind that read the
+       second structure 60 ps short. The wide wire's higher capacitance and
+       the via stacks are not in it, and the total leaves out the 7 ps
+       between slice pins.
+     - major
+     - The figures are marked as estimates until the routed pair is
+       measured.
+     - clock latency script on the routed pair
+   * - D3
+     - Nothing shows that the router keeps the trunk on M6 and M7 at the
+       wide rule, which failed in both earlier structures.
+     - major
+     - ``scripts/trunk_layers.py`` fails a routed top where a trunk,
+       branch or arm net lacks the rule or runs more than 2 um a pin below
+       M6. The layer setting is the top's own and does not reach inside the
+       slices, which are macros there.
+     - ``make signoff`` (trunk-layers), sign-off DRC
+   * - D4
+     - The section gave no clock slew limit.
+     - major
+     - The specification now states 60 ps at TT at every clock pin of both
+       levels.
+     - sign-off clock slew check at each level
+   * - D5
+     - With the drain registers clocked at 534 to 566 ps, the 460 ps output
+       delay leaves 82 to 114 ps at SS for the path out.
+     - major
+     - No change. The slice's drain outputs carry a 600 ps budget derived
+       from the top's 460 ps (specification, section Port budgets), and the
+       top's port timing is part of its sign-off with propagated clocks.
+     - sign-off timing at both levels, flat timing script
+   * - D6
+     - No hold budget between the levels at FF, and no threshold given for
+       the band's delay chains.
+     - major
+     - The specification now names LVT BUFx2 chains with RVT trims. Hold
+       across the boundary is judged by the flat timing at FF.
+     - flat timing script
+   * - D7
+     - The macros' lead on the flops' mean (32 to 44 ps at the tree step)
+       does not match the routed figures, and rests on typical-only SRAM
+       views.
+     - minor
+     - Open. The lead is given at the tree step only. Hold into the macros
+       is checked by the slice's sign-off at FF on the macros' typical
+       views.
+     - slice sign-off hold at FF
+   * - D8
+     - The explanation of the second structure's band miss does not account
+       for the band's own 67 ps spread.
+     - minor
+     - Partly. The band's late groups followed the slow balance estimate,
+       and its latest leaf had 84 ps of clock slew in the band crowded by
+       the slice pin limit's buffers. The spread after the fixes is read on
+       top-route-5.
+     - clock latency script, top registers group
+   * - D9
+     - The clock gates sit early in the tree, which takes up to 180 ps out
+       of their enable paths.
+     - minor
+     - No change. Gate enables are timed as setup paths by sign-off at both
+       levels.
+     - sign-off setup at both levels
+   * - D10
+     - The leaf delay step's reference is taken before routing, and five
+       rounds cannot pull in a group more than about 130 ps early.
+     - note
+     - No change (C5). The slice's routed spread is read by the clock
+       latency script.
+     - clock latency script, slice registers group
+   * - D11
+     - Scan shift, ``hclk`` and the crossing bounds are not in the section.
+     - minor
+     - No change here. They are in the sections Clocks and modes and Register
+       block and clock crossings, and the shift mode's hold is part of
+       sign-off.
+     - sign-off shift mode, scan shift simulation
+   * - D12
+     - The clock channel's width and the place of the slice buffers were
+       unclear, since a top buffer cannot stand under a slice.
+     - minor
+     - The slice buffer is now placed in the channel below the pin. The
+       channel's width is given in the section Floorplan.
+     - specification

@@ -809,24 +809,34 @@ of the clock channel, with LVT repeaters (BUFx12f) at most 210 um apart, to
 the middle of the row. From there a one-dimensional tree splits it into
 halves, quarters and slice pairs, with one buffer for each branch at every
 node, so that every slice pin sits behind five repeaters and the same wire
-length. Each pair node also sends a branch up the channel between its two
-slices to the foot of the band, where one buffer drives west and one east
-along the band. Each clock gate of the top, and each run of ungated registers
-up to 40 um long behind its own BUFx4f, hangs on the nearest arm. The tree
-step builds only the nets below those gates and runs. After the tree is
-built, every group of band registers is delayed by chains of BUFx2 to the
-slices' own total, which is the slice pins' arrival plus the slice registers'
-mean arrival from their pin.
+length. The last buffer of each slice is placed in the channel just below the
+slice's ``mclk`` pin, so that the pair net carries the run along the channel
+and the net into the pin is a few um long. Each pair node also sends a branch
+up the channel between its two slices to the foot of the band, where one
+buffer drives west and one east along the band. The branch runs where the
+channel lies farthest from the M7 supply straps. Each clock gate of the top,
+and each run of ungated registers up to 40 um long behind its own BUFx4f,
+hangs on the nearest arm. The tree step builds only the nets below those gates
+and runs. After the tree is built, every group of band registers is delayed by
+chains of LVT BUFx2 (RVT where a last trim is needed) to the slices' own
+total, which is the slice pins' arrival plus the slice registers' mean arrival
+from their pin.
 
 The router holds every clock net that drives no register to M6 and M7, and
-the trunk, its branches and the band arms are routed at double width and
-double spacing. Double width halves the wire's resistance, and the spacing
+the trunk, its branches and the band arms are routed at three times the
+minimum width and twice the minimum spacing. Three times the width takes the
+wire's resistance to a third. The deck forbids a width that is an even
+multiple of the layer's minimum, so double width is not allowed. The spacing
 of 210 um is the shortest that reaches the middle of the row in two segments
-and each half in one. The flow's clock wire estimate for the top uses M6 and
-M7 at single width, so it reads the trunk about 50 ps slow. The deck forbids
-a width that is an even multiple of the layer's minimum, which the
-double-width jogs break (top-route-4), so the rule's width is to become three
-times the minimum.
+and each half in one. The clock channel's M6 supply pair lies below the
+trunk's row, so the trunk's wide wire has its tracks free along the whole
+row. While the band's groups are delayed, the clock wire estimate is the
+trunk's own (M6 and M7 at three times the width). The flow's estimate at
+single width reads the trunk about 50 ps slow, which would delay the band to
+a total that the slices never reach.
+
+Every clock pin of both levels must see a transition of 60 ps or less at TT,
+which sign-off reads on the extracted layout of each level.
 
 Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
 third of the slice's height. Those drive the slice's 23 clock gates and one
@@ -853,59 +863,64 @@ pin. The insertion delay is the latest late latency. The skew is the latest
 late latency less the earliest late latency, so that it measures the tree
 and not the derate, which the timing checks already apply to every path. The
 budget aims at 20 ps under each cap. All figures below are late latencies at
-SS.
+SS. The slice is the same in the second and third structures, so its rows
+are the routed pair's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Aim
-     - Second structure, tree step
+     - Second structure, routed
+     - Third structure, tree step
      - Derivation
    * - trunk to each slice pin
-     - 290 ps
-     - 317 ps *(estimate)*
-     - five BUFx12f stages over 408, 206, 103 and 52 um of double-width
-       M6 or M7 wire to the nearest pin of each pair; 302 ps nominal with
-       a double-width wire estimate, 5% added
-   * - slice pin to its latest flop
-     - 285 ps
-     - 282 ps, about 295 ps routed *(estimate)*
+     - 255 ps
+     - 313.6 to 320.0 ps
+     - 251 ps *(estimate)*
+     - five BUFx12f stages over 408, 206, 103 and 52 um of M6 and M7 at
+       three times the width; the tree step reads 238.8 ps nominal with
+       that wire estimate, and 5% is added
+   * - slice pin to its latest register
+     - 320 ps
+     - 315 ps
+     - 315 ps
      - root, region buffer, clock gate or ungated root, two tree levels, the
-       BUFx12 leaf and at most one BUFx2 ahead of it; routed slices have
-       read about 13 ps more than their tree step
+       BUFx12 leaf and at most one BUFx2 ahead of it
    * - slice pin to its macros
-     - at least 220 ps
-     - 218 to 230 ps
+     - at least 240 ps
+     - 242 ps
+     - 242 ps
      - root buffer, centre buffer and one buffer beside each macro, on the
        tap whose arrival is nearest 60 ps ahead of the flops' mean
    * - band registers
-     - at most the slices' latest flop
-     - within 10 ps of the slices' mean
-     - delayed by BUFx2 chains to the slices' mean total, to 10 ps
+     - within 10 ps of the slices' mean total
+     - 589.8 to 657.0 ps
+     - 8.8 ps off at worst
+     - delayed by BUFx2 chains to the slices' mean total of 494.3 ps
+       nominal, read with the same wire estimate as the trunk
    * - total, latest register
      - 575 ps
-     - about 612 ps *(estimate)*
-     - trunk and slice; the band ends below the slice's latest flop
+     - 657.0 ps
+     - about 566 ps *(estimate)*
+     - trunk and slice; the band ends below the slice's latest register
    * - skew
      - 80 ps
-     - about 90 ps *(estimate)*
-     - earliest macro at 218 ps to the latest flop at 295 ps inside the
-       slice, and 10 ps between the slice pins
+     - 101.3 ps
+     - about 80 ps *(estimate)*
+     - earliest macro at 242 ps to the latest register at 315 ps inside the
+       slice, and up to 7 ps between the slice pins
 
-The second structure therefore misses the insertion cap by about 17 ps on
-its estimates, and meets the skew cap with about 10 ps to spare. The routed
-pair (top-route-4 with slice-route-6, clock latency script) measured the
-slice pins at 313.6 to 320.0 ps, the slices' registers and macros 242 to
-315 ps after their pins, and the band's registers at 589.8 to 657.0 ps: an
-insertion delay of 657.0 ps at the latest register, a band leaf in the
-crowded band, and a skew of 101.3 ps. Both caps are missed, the skew by
-1.3 ps. A third structure has to take
-about 40 ps out of the insertion delay, and the candidates are the region
-buffer level (the slice pin driving the region buffers directly) and the
-trunk's last stage. The macros' early clock is what sets the skew, and
-clocking them with the flops would move their 50 ps hold into buffers on
-their inputs.
+The second structure lost about 60 ps on the routed trunk. Its wide wire did
+not fit beside the clock channel's M6 supply pair, two branches lay over M7
+supply straps, and the nets from the pair nodes to the slice pins were 52 um
+leaves, so the router took them all down to M4. Its band was delayed to a
+slice total that the routed slices never reached, since the single-width
+wire estimate read the trunk 50 ps slow. The third structure moves the M6
+pair off the trunk's row, places each branch clear of the M7 straps, puts
+the slice buffers under the pins and balances the band with the trunk's
+own wire estimate. It meets both aims on its estimates, with no margin left
+on the skew, whose earliest pins are the slice's macros.
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

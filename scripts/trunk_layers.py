@@ -3,7 +3,8 @@
 #
 # Usage: scripts/trunk_layers.py DEF
 # Every net of the trunk, its branches and the band arms must run on M6 and M7 with the
-# double-width rule. Below M6 only the pin access at each buffer may lie, 2 um a pin at most.
+# trunk's non-default rule. Below M6 only the pin access at each buffer may lie, 2 um a pin
+# at most.
 import collections
 import re
 import sys
