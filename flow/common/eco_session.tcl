@@ -146,6 +146,12 @@ if {$step eq "repair"} {
   remove_fillers
   global_route -start_incremental
 
+  # Straighten the repeater runs that wander, ahead of any repair
+  # The moved runs keep their old wires' parasitics in this session, so the repairs below may
+  # do more on them than needed. The stage's last timing reads their new wires.
+  source $::env(WCC_ROOT)/flow/common/eco_straighten.tcl
+  set straightened [straighten_runs $block]
+
   # Repair setup by sizing and Vt swaps first, and buffer only what is left
   set setup_margin $::env(ECO_SETUP_MARGIN)
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -198,7 +204,7 @@ if {$step eq "repair"} {
 
   # Legalize only the new and resized cells
   # Every other placed cell is locked for the run and placed again after it.
-  set changed [concat $added $resized $swapped]
+  set changed [concat $added $resized $swapped $straightened]
   set moving [dict create]
   foreach inst $changed {
     dict set moving $inst 1
