@@ -146,11 +146,14 @@ if {$step eq "repair"} {
   remove_fillers
   global_route -start_incremental
 
-  # Straighten the repeater runs that wander, ahead of any repair
+  # Straighten the repeater runs that wander, where the level asks for it, ahead of any repair
   # The moved runs keep their old wires' parasitics in this session, so the repairs below may
   # do more on them than needed. The stage's last timing reads their new wires.
-  source $::env(WCC_ROOT)/flow/common/eco_straighten.tcl
-  set straightened [straighten_runs $block]
+  set straightened {}
+  if {[env_var_exists_and_non_empty ECO_STRAIGHTEN]} {
+    source $::env(ECO_STRAIGHTEN)
+    set straightened [straighten_runs $block]
+  }
 
   # Repair setup by sizing and Vt swaps first, and buffer only what is left
   set setup_margin $::env(ECO_SETUP_MARGIN)

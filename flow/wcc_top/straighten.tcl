@@ -2,9 +2,11 @@
 
 # A run is a chain of single-load buffers from a logic driver to one logic load. Where the
 # chain is more than 100 um and half again longer than the straight line between its ends,
-# its buffers are spread evenly along that line. In top-route-5 the placement left 1,051 such
-# runs, 206 mm of wire in all, most of them from a tap's logic to the slice pin beside it by
-# way of a buffer up to 100 um away, and the worst setup path ran 436 um out of its way.
+# its buffers are spread evenly along that line. taps.tcl spreads each tap's cells over its
+# slice after global placement, but the buffers that the placer's timing repair added are
+# top-level cells and stay where the tap was. In top-route-5 that left 1,051 such runs, 206 mm
+# of wire in all, most of them from a tap's logic to the slice pin beside it by way of a
+# buffer up to 100 um away, and the worst setup path ran 436 um out of its way.
 proc buffer_run_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
