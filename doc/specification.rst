@@ -1010,6 +1010,14 @@ the registers.
    * - ``hclk`` register to register
      -
      - 2,425 ps (2,500 - 75)
+   * - ``scan_in`` to register, register to ``scan_out``, in ``func``
+     - 380 ps (``mclk`` chains), 830 ps (``hclk`` chain)
+     - a third of the period, since the tester drives these pins only in
+       ``shift``
+   * - ``mrst_n``, ``hrst_n`` to their synchronizers
+     - none (asynchronous)
+     - one period of their own clock as a maximum delay, with no hold check,
+       so that the wire stays short of the synchronizer's resolution time
 
 Budgets across the slice boundary
 ---------------------------------
