@@ -25,6 +25,7 @@ help:
 	@echo "make ci             what continuous integration runs (the test command)"
 	@echo "make bench          testbench on the RTL at both levels"
 	@echo "make model          reference model self-check and the two Murphi models"
+	@echo "make mutant-proofs  formal proofs that the mutant survivors change no port"
 	@echo "make slice-gpl      slice through global placement"
 	@echo "make slice-place    slice through placement, with its checks and picture"
 	@echo "make slice-views    slice abstract and timing views for the top"
@@ -52,6 +53,10 @@ bench:
 .PHONY: mutants
 mutants:
 	signoff run signoff/wcc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants-top
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	scripts/mutant_proofs.sh
 
 .PHONY: model
 model:

@@ -1284,6 +1284,65 @@ slices are tested where they stand, through the top.
    * - ``+test=latency``
      - the full-line latency and the 7-cycle write latency
 
+Mutant survivors
+----------------
+
+The mutants check of ``signoff`` leaves five survivors at the current draw, two
+at the top and three in the slice. None changes a port of its level, so no
+testbench that sees only the ports can catch them. ``scripts/mutant_proofs.sh``
+(``make mutant-proofs``) shows this with formal proofs, which you can run again
+after any change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Effect
+     - Proof
+   * - top
+     - ``marker_valid`` stuck at 1 in the tap clock gate enable
+     - The tap register also loads in idle cycles, so the slice pins change while
+       ``wr_valid`` and ``fl_valid`` are low. Power only.
+     - ``tap_gate`` and ``idle_pins``
+   * - top
+     - The slice's ``wr_credit`` flop is never reset
+     - ``wr_credit`` can differ in the cycle after the slice's first reset edge.
+       The top is still in reset then and drops it, provided ``mrst_n`` lasts its
+       minimum of 8 ``mclk`` cycles. A one-cycle pulse would show it.
+     - ``reset_credit`` and ``top_reset``
+   * - slice
+     - Bit 0 of the merged buffer ID inverted
+     - Every buffer ID is relabelled inside the slice and only compared for
+       equality.
+     - ``pin_buf``
+   * - slice
+     - ``s2_drain`` stuck at 1 in the mask read enable
+     - The mask macro is read in every idle cycle, and nothing uses the data.
+       Power only.
+     - ``mask_read``
+   * - slice
+     - ``order_any`` stuck at 1 in the CAPTURE decode
+     - None, because no victim entry is ready while the order queue is empty.
+     - ``order_any``
+
+Each proof puts the original and a copy, mutated by
+``formal/mutants/mutate.py`` from the RTL text, into one miter. Both copies
+start from all zeros, as in the signoff check, and take the same inputs in
+every cycle, reset included. ``scan_en`` is 0, and each clock gate becomes a
+load enable. The macros are cut out: both copies read one free value per macro
+and cycle, so the miter also checks that both copies write alike and read one
+row whenever both read. Every output and every register pair must be equal,
+except the registers that a proof relaxes and holds with its own invariants.
+smtbmc with z3 proves each miter by k-induction, which is unbounded. A
+negative case with a real output change (``order_any`` stuck at 1 in
+``head_full``) must fail with a counterexample. One run took 18 minutes on
+four cores and printed ``8 passed, 0 failed``.
+
+A bench test that probed the macros' pins did kill the mask read survivor, but
+the sign-off design check forbids a bench that reaches inside the design, so it
+is not part of the testbench.
+
 Sign-off
 --------
 

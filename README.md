@@ -109,7 +109,7 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
-- The mutant runs leave three survivors at the slice and two at the top, for which no distinguishing input within the specification has been found (listed in signoff/pending).
+- The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
   specification's estimates, because synthesis settings alone move the count by half. This
   README compares the counts with the estimates.
