@@ -155,6 +155,22 @@ if {$step eq "repair"} {
     set straightened [straighten_runs $block]
   }
 
+  # Route the moved runs globally before the repairs read their routes
+  # Without this, repair_timing found the old route of a moved buffer's net
+  # reaching one pin of two and stopped (RSZ-0074 on top-route-5).
+  if {[llength $straightened]} {
+    foreach inst $straightened {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+
   # Repair setup by sizing and Vt swaps first, and buffer only what is left
   set setup_margin $::env(ECO_SETUP_MARGIN)
   set hold_margin $::env(ECO_HOLD_MARGIN)
