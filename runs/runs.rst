@@ -219,3 +219,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - (see record)
      - `top routing <top_route.rst>`_
+   * - slice-route-7 (make signoff)
+     - wcc_slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 3,971
+     - `top routing <top_route.rst>`_ (the same layout as slice-route-6)
+   * - top-route-5 (make signoff)
+     - wcc_top
+     - detailed route; ECO stopped (RSZ-0074)
+     - -263.4
+     - -710.2
+     - -7.8 (func), -4.1 (shift)
+     - 0
+     - 0
+     - (see record)
+     - `top routing <top_route.rst>`_
