@@ -166,3 +166,51 @@ each other. The slices' registers spread over 56 ps from their pin, half the fir
 but came 38 ps later than the tree step's estimate. The latest register is a band leaf whose
 clock slew is 84 ps in a band crowded by the slice pin limit's buffers. This is the second of
 the three attempts that the insertion and skew caps get before they are called missed.
+
+Third attempt
+-------------
+
+The third structure (specification, section Clocking) kept the slice and changed the top: the
+trunk and arms at three times the width, the clock channel's M6 pair moved off the trunk's
+row, each branch placed 2.2 to 2.7 um clear of the M7 straps, the slice buffers below the
+slice pins, and the band balanced with the trunk's own wire estimate. Its tree step read the
+slice pins at 238.8 ps nominal (251 ps late), and the budget put the latest register near
+566 ps and the skew near 80 ps.
+
+On the routed top-route-6 (before its ECO, clock latency script on SPEF extracted from
+``5_route_routed.odb``, with slice-route-7)::
+
+    flat     SS     all                    48275     728.3     516.8    211.5     450.4
+    flat     SS     top registers           5075     728.3     573.0    155.3     497.8
+    flat     SS     slice registers        43040     615.3     528.5     86.8     454.5
+    flat     SS     macros                   160     570.1     516.8     53.3     450.4
+    top      SS     slice clock pins           8     308.2     278.3     29.9     241.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS late
+     - Second structure (top-route-4)
+     - Third structure (top-route-6, before ECO)
+   * - Slice pins
+     - 313.6 to 320.0 ps
+     - 278.3 to 308.2 ps
+   * - Slice registers and macros
+     - 555.7 to 634.7 ps
+     - 516.8 to 615.3 ps
+   * - Band registers
+     - 589.8 to 657.0 ps
+     - 573.0 to 728.3 ps
+   * - Insertion delay, skew
+     - 657.0 ps, 101.3 ps
+     - 728.3 ps, 211.5 ps
+
+The trunk gained 12 to 35 ps, about half the estimate, and the slice pins now spread over
+29.9 ps. The slices' own registers and macros span 98.5 ps, inside the skew cap. The band
+lost: its latest registers, in the stream ports, hang on ``clock_band_east1``, whose routed
+net adds 142 ps at FF to the farthest of its eleven delay chains (runs/top_route.rst). Not
+measured here: the trunk's routed layers (``scripts/trunk_layers.py`` needs the final DEF) and
+any figure after the ECO.
+
+This is the third of the three attempts. The insertion delay and skew targets are missed, and
+stand in signoff/pending with the second structure's figures, the best so far.

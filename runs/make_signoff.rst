@@ -105,3 +105,34 @@ The figures of both sign-off runs were written to ``runs/signoff.csv`` by ``sign
 
 .. image:: pictures/wcc_top_final.png
    :width: 800
+
+Second run, on a new machine
+----------------------------
+
+``make signoff`` ran again at commit ``364ca92`` in a fresh checkout on a replaced machine,
+with an empty ``build/``. Later commits changed only the top's ECO and placement scripts and
+documents, each before the top's stage that reads it. Summary::
+
+    platform                 pass      0 s
+    slice-layout             pass   5522 s
+    slice-views              pass    103 s
+    top-layout               FAIL   7193 s
+    signoff-slice            pass    480 s
+    signoff-top              FAIL    314 s
+    scan-shift-slice         pass     60 s
+    xcheck                   pass      4 s
+
+The slice came out as slice-route-6 had: the same hold buffers (1,796 and 498), worst setup
+slack +8.2 ps, and a database and views byte-identical to a second build of its ECO and final
+stages. It signed off::
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/wcc_slice.toml --release`` on the same layout gave::
+
+    SIGNOFF PASS wcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top (top-route-5) stopped in its ECO stage (runs/top_route.rst), so the top's sign-off,
+its Vt census of the final netlist, the trunk layer check, the hold buffer count, the top's
+scan shift, the clock latency and the flat timing all failed for want of a final layout. The
+Vt census passed on both synthesized netlists and on the slice's final database.

@@ -239,3 +239,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - (see record)
      - `top routing <top_route.rst>`_
+   * - top-route-6
+     - wcc_top
+     - detailed route; ECO route stopped at the session's end
+     - -60.3
+     - -4,790.9
+     - -81.3 (func), -72.3 (shift)
+     - 0
+     - 0
+     - (see record)
+     - `top routing <top_route.rst>`_

@@ -286,3 +286,116 @@ needs the same fix as the lowest VDD rail had.
 
 .. image:: pictures/wcc_top_route4.png
    :width: 800
+
+top-route-5 and top-route-6: third clock structure, taps' buffers straightened
+------------------------------------------------------------------------------
+
+Both runs start from the clean rebuild of the slice (slice-route-7, the same layout and
+figures as slice-route-6) and its views written at a 150 ps pin transition. They carry the
+third clock structure (specification, section Clocking): the trunk at three times the width,
+the clock channel's M6 pair off the trunk's row, branches placed clear of the M7 straps, the
+slice buffers below the slice pins and the band balanced with the trunk's own wire estimate.
+The tree step of top-route-5 balanced the band to a slice total of 494.3 ps, worst group
+8.8 ps off, with the branches 2.2 to 2.7 um from the nearest M7 strap.
+
+Global route of top-route-5 cleared its overflow only after 13 extra iterations and left setup
+at -222.3 ps::
+
+    Startpoint: u_mclk_reset_sync.sync_n$_DFF_PN0_
+    Endpoint: u_tap7/wr_valid$_SDFF_PN0_
+      u_tap7/_2083_/Y (OA21x2_ASAP7_75t_L)          x = 738 um   1405.77
+      wire21201 ... wire21199, place16611           x = 727 to 534 um
+      wire21198, wire31519                          x = 541 to 617 um
+      u_tap7/wr_valid$_SDFF_PN0_/D                  x = 796 um   1804.76
+                                   -222.27   slack (VIOLATED)
+
+The last net of the path runs 436 um out of its way. ``flow/wcc_top/taps.tcl`` spreads each
+tap's cells over its own slice after global placement, but the buffers that the placer's
+timing repair inserted are top-level cells (``place*``) and stay where the placer had pulled
+the taps, toward the middle of the row. A count over the routed database found 1,051 runs of
+single-load buffers more than 100 um and half again longer than the line between their ends,
+206 mm of wire in all: most of them lead from a tap's logic to the slice pin beside it by way
+of a buffer up to 100 um away. ``flow/wcc_top/straighten.tcl`` spreads such a run's buffers
+along the line between its ends. It now runs in the post-placement hook after taps.tcl, and
+in the top's ECO stage for a routed database built before the fix. On top-route-5's global
+route database the procedure took the placement-estimate WNS from -92.3 to +46.9 ps, and
+legalization moved no cell more than 3.3 um.
+
+top-route-5 went on to detailed routing, which converged to zero violations in 78 minutes
+(8 threads). The eco stage measured the routed database::
+
+    eco: before func  slow setup  -263.4 ps (TNS   -710.2)  hold    24.6 ps (TNS      0.0)
+    eco: before func  fast setup    87.3 ps (TNS      0.0)  hold    -7.8 ps (TNS    -81.6)
+    eco: before shift fast setup  1056.2 ps (TNS      0.0)  hold    -4.1 ps (TNS    -26.6)
+
+It straightened the 1,051 runs and then stopped in the buffering repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire21297/Y' and net
+    'net21296' at grid (235125, 147345): found route to 1 pins, ...
+
+The moved buffers' nets still had their old global routes, so the ECO now takes their wires
+off and routes them globally again before any repair. top-route-5 has no final layout, and
+``make signoff`` failed at its top-layout step.
+
+top-route-6 was built from synthesis by ``flow/common/run_stage.sh`` at the pinned 8 threads,
+in a separate checkout of the commit with the placement fix, so that top-route-5 could go on
+beside it. Straightening right after the taps are spread, before the placement's own repairs,
+changed the whole placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-5
+     - top-route-6
+   * - Runs straightened after global placement
+     - none
+     - 1,055 (197 mm)
+   * - Setup WNS (TNS) at detailed placement, ideal clocks
+     - -261.8 ps (-413.6 ps)
+     - -104.4 ps (-104.4 ps)
+   * - Hold buffers at the tree step
+     - 7,302
+     - 3,244
+   * - Global route: wirelength, usage, extra iterations
+     - 1,178 mm, 25.7%, 13
+     - 835 mm, 18.1%, 10
+   * - Setup WNS (TNS) after global route
+     - -222.3 ps (-479 ps)
+     - -59.4 ps (-3,607 ps)
+
+top-route-6 routed in detail to zero violations in 70 minutes. Its eco stage measured::
+
+    eco: before func  slow setup   -60.3 ps (TNS  -4790.9)  hold   -43.1 ps (TNS   -769.6)
+    eco: before func  fast setup   251.3 ps (TNS      0.0)  hold   -81.3 ps (TNS -39148.0)
+    eco: before shift fast setup  1056.5 ps (TNS      0.0)  hold   -72.3 ps (TNS  -1781.1)
+
+Of the 1,409 functional hold misses at FF, 1,349 end in the stream ports' skid and head
+registers (``u_port0``, ``u_port1``). They are clocked through the band arm
+``clock_band_east1``, which drives eleven BUFx2 delay chains spread over 120 by 30 um. Its
+routed wire adds 142 ps at FF between the arm buffer and the farthest chain::
+
+    clock_band_east1/Y (BUFx12f_ASAP7_75t_L)     263.95
+    clock_delay123/Y (BUFx2_ASAP7_75t_L)         406.20   (0.79 fF load)
+    u_port1/skid_payload[298]$_DFF_P_/CLK        509.41
+                                  -81.33   slack (VIOLATED)
+
+The repair sessions reached the targets on their estimates (func SS setup +5.3 ps, FF hold
++3.7 ps, shift FF hold +5.4 ps) with 3,482 hold buffers and 33 more for shift. The detailed
+route of the whole block that follows them converged slowly, 3,938 violations after five
+passes at 80 minutes, and was stopped when the session ended. top-route-6 therefore has no
+final layout, and no sign-off, IR, DRC or flat timing figure.
+
+The clock latency script, run on the routed database before the ECO (netlist and SPEF written
+from ``5_route_routed.odb``), gave::
+
+    flat     SS     all                    48275     728.3     516.8    211.5     450.4
+    flat     SS     top registers           5075     728.3     573.0    155.3     497.8
+    flat     SS     slice registers        43040     615.3     528.5     86.8     454.5
+    flat     SS     macros                   160     570.1     516.8     53.3     450.4
+    top      SS     slice clock pins           8     308.2     278.3     29.9     241.3
+
+What follows: each band arm must drive a few buffers close to its end rather than eleven
+chains over the band, or the chains must stand beside the arm buffer with only their last
+buffer at the group; the hold misses then go with their cause, and the ECO's detailed route
+meets far fewer added cells.
