@@ -922,6 +922,13 @@ the slice buffers under the pins and balances the band with the trunk's
 own wire estimate. It meets both aims on its estimates, with no margin left
 on the skew, whose earliest pins are the slice's macros.
 
+The routed third structure (top-route-6 before its ECO, clock latency script)
+read the slice pins at 278.3 to 308.2 ps and the slices' registers and macros
+at 516.8 to 615.3 ps, but one band arm, which drives eleven delay chains over
+the band, put the stream ports' registers at up to 728.3 ps: an insertion
+delay of 728.3 ps and a skew of 211.5 ps. After three structures both caps
+are missed. The best figures remain the second structure's.
+
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds
 about 20 ps, which is less than the 30 ps window, and the rounds stop after

@@ -110,8 +110,8 @@ Second run, on a new machine
 ----------------------------
 
 ``make signoff`` ran again at commit ``364ca92`` in a fresh checkout on a replaced machine,
-with an empty ``build/``. Later commits changed only the top's ECO and placement scripts and
-documents, each before the top's stage that reads it. Summary::
+with an empty ``build/``. Later commits changed only the top's ECO and placement scripts, the
+project's report scripts and documents, each before the step that reads it. Summary::
 
     platform                 pass      0 s
     slice-layout             pass   5522 s

@@ -12,24 +12,25 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route4.png)
 
-**Status: not signed off.** The slice signs off: slice-route-6, built by the committed flow in place, gives SIGNOFF PASS at `wcc_slice` (28 checks). The top does not: top-route-4 on that slice gives SIGNOFF FAIL at `wcc_top`, on setup (-142.5 ps on reset paths across the row), hold in both modes, slew and clock slew in the band, DRC at the trunk's jogs, and IR drop on VSS (2.14% against 2%). The clock latency and flat timing scripts fail too. `make signoff` from a clean checkout has not been run on these layouts; its one run so far (slice-route-5, top-route-3) is recorded in [runs/make_signoff.rst](runs/make_signoff.rst). The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice signs off: slice-route-7, rebuilt by `make signoff` from a fresh checkout on a new machine (the same layout as slice-route-6), gives SIGNOFF PASS at `wcc_slice` (28 checks), and SIGNOFF PASS with `signoff run --release` (29 checks). The top does not: in that run top-route-5 stopped in its ECO stage, and top-route-6, built beside it with the placement fix for wandering buffer runs, routed to zero violations but did not reach a final layout before the session ended (its ECO's detailed route had 3,938 violations after five passes). The mclk insertion delay and skew targets are missed after three clock structures; the best figures are the second structure's. The last top layout with sign-off figures is top-route-4. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
-*estimate* rest on the macros' typical-only timing views. slice-route-6 and top-route-4 are the
-latest layouts, built in place by the committed flow with the second clock structure; the top's
-eco stage was not run on top-route-4.
+*estimate* rest on the macros' typical-only timing views. slice-route-7 (the same layout as
+slice-route-6) and top-route-4 are the latest final layouts. top-route-4 was built by an
+earlier flow with the second clock structure, and its eco stage was not run. The committed
+flow builds the third clock structure, which top-route-6 reached only up to detailed routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +8.2 ps in both modes | slice-route-6 |
-| Hold at FF, slice | 8 ps uncertainty | +2.9 ps in both modes, with 2,294 hold buffers (912 on input ports, 856 on scan, 526 functional; 3,023 in slice-route-5) | slice-route-6 |
+| mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +8.2 ps in both modes | slice-route-6, slice-route-7 |
+| Hold at FF, slice | 8 ps uncertainty | +2.9 ps in both modes, with 2,294 hold buffers (912 on input ports, 856 on scan, 526 functional; 3,023 in slice-route-5) | slice-route-6, slice-route-7 |
 | Clock slew, slice | 60 ps at TT | 44.7 ps at the worst pin | slice-route-6 |
 | mclk setup and hold, top | as above | func setup -142.5 ps on 8 reset paths across the row (+16.1 ps in top-route-3); hold -16.5 ps at FF in func and -20.2 ps in shift; 5,938 hold buffers (8,110 in top-route-3) | top-route-4 |
 | Flat timing across both levels | met in both modes at SS and FF | func SS setup -142.5 ps (the top's reset paths), boundary setup -26.3 ps, hold -16.5 ps at FF; hold inside the slices equal flat and alone | top-route-4 with slice-route-6 |
-| Insertion delay | at most 595 ps across both levels | 657.0 ps late at SS at the latest register (710.5 ps with the first structure); missed | top-route-4 with slice-route-6 |
-| Skew across both levels | at most 100 ps | 101.3 ps at SS (143.1 ps with the first structure); missed | top-route-4 with slice-route-6 |
+| Insertion delay | at most 595 ps across both levels | 657.0 ps late at SS at the latest register (710.5 ps with the first structure, 728.3 ps with the third on the routed top-route-6 before its ECO); missed after three structures | top-route-4 with slice-route-6 |
+| Skew across both levels | at most 100 ps | 101.3 ps at SS (143.1 ps with the first structure, 211.5 ps with the third); missed after three structures | top-route-4 with slice-route-6 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,387 slice cells, 19,014 and 214,743 top cells, fill included) | slice-route-6, top-route-4 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
