@@ -399,3 +399,10 @@ What follows: each band arm must drive a few buffers close to its end rather tha
 chains over the band, or the chains must stand beside the arm buffer with only their last
 buffer at the group; the hold misses then go with their cause, and the ECO's detailed route
 meets far fewer added cells.
+
+The routed top-route-6 before its ECO (``flow/common/layout_picture.sh`` on
+``5_route_routed.odb``): the taps' cells now lie in a thin strip over each slice, and the
+ports, arbiter and flush queue in the middle of the band.
+
+.. image:: pictures/wcc_top_route6_routed.png
+   :width: 800
