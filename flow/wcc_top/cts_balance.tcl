@@ -114,7 +114,7 @@ proc remove_delay {root steps} {
 }
 
 # Find the slice pins and the band groups. A group's root pin is the clock
-# gate or cluster buffer input on one of the band arms.
+# gate or cluster buffer input on one of the arms' feeders (cts_trunk.tcl).
 set slice_pins {}
 set slice_iterms {}
 foreach inst [$block getInsts] {
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
 }
 set groups {}
 foreach net [$block getNets] {
-  if {![string match clock_band_* [$net getName]]} {
+  if {![string match clock_band_*_feed*_out [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -265,13 +265,23 @@ dict for {root off} $offsets {
   puts [format "cts balance: %s %+.1f ps" [[$root getInst] getName] $off]
 }
 
-# Keep the chains as built through the repairs
+# Keep the chains as built through the repairs, and hold every cell of the
+# trunk, arms, feeders, chains and clusters where it stands. In top-route-6
+# the legalizing after the global-route stage's repairs moved one chain
+# buffer by a row; the incremental global route that followed rerouted its
+# arm net without the clock layer range (grt_clock_layers.tcl), on M2 to M5.
+set held 0
 foreach inst [$block getInsts] {
   if {[string match clock_delay* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets "[$inst getName]_out"]
   }
+  if {[regexp {^clock_(trunk|half|pair|slice_west|slice_east|branch|band_west|band_east|delay|cluster)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
 }
+puts "cts balance: $held clock structure cells held in place"
 puts "cts balance: $::clock_delay_count delay buffers made for [llength $groups] groups"
 
 # Give the repairs that follow the flow's clock wire estimate again

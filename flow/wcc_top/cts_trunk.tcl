@@ -253,18 +253,30 @@ foreach gate $gates {
   lappend roots [list [lindex $gate 0] [lindex $gate 2]]
 }
 
-# Drive each arm from a buffer at the foot of the band, and hang every gate
-# and cluster buffer on its nearest arm
+# Drive each arm from a buffer at the foot of the band, and give every gate
+# and cluster buffer on its nearest arm a feeder of its own beside the arm
+# buffer, whose net runs to the group alone. In top-route-6 the arm
+# clock_band_east1 drove eleven groups over 120 by 30 um on one net: its
+# loads saw up to 358 ps of slew and 120 ps of wire delay at SS, so the
+# stream ports' registers were clocked last and missed hold at FF by up to
+# 81 ps. The arm net is now a few um long, and each feeder's net is a single
+# run on M6 and M7 under the trunk's rule.
+set feeder_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set arms {}
+set feeders 0
 foreach root $roots {
   lassign [nearest_arm $branches [lindex $root 0]] index side
   lassign [lindex $branches $index] arm_x branch_net branch
+  set offset [expr {$side eq "west" ? -2 * $::clock_trunk(site) : 20 * $::clock_trunk(site)}]
+  set arm_x [expr {$arm_x + $offset}]
   if {![dict exists $arms $branch$side]} {
-    set offset [expr {$side eq "west" ? -2 * $::clock_trunk(site) : 20 * $::clock_trunk(site)}]
     dict set arms $branch$side [clock_buffer clock_band_$side$branch $::clock_trunk(repeater) \
-      [expr {$arm_x + $offset}] $band_y $branch_net]
+      $arm_x $band_y $branch_net]
   }
-  [lindex $root 1] connect [dict get $arms $branch$side]
+  set feeder_y [expr {$band_y + (1 + [incr feeders] % 2) * $row_height}]
+  set feed_net [clock_buffer clock_band_$side${branch}_feed$feeders $feeder_master \
+    $arm_x $feeder_y [dict get $arms $branch$side]]
+  [lindex $root 1] connect $feed_net
 }
 
 # Keep the trunk, branches and arms as built through the tree builder and
@@ -292,4 +304,4 @@ lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
   -dont_use_dummy_load -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 puts "clock trunk: [llength $::clock_trunk(cells)] trunk buffers, [llength $cluster_nets] register clusters,\
-  [llength $gates] clock gates on [dict size $arms] band arms, tree built on [llength $tree_nets] nets"
+  [llength $gates] clock gates on [dict size $arms] band arms with $feeders feeders, tree built on [llength $tree_nets] nets"

@@ -36,3 +36,40 @@ if {$open > 0} {
   utl::error FLW 920 "route_connect: $open supply pins are still on no net"
 }
 puts "route_connect: $connected supply pins connected, every cell's VDD and VSS pin is on its net"
+
+# Check that the global route kept the trunk's nets on M6 and M7
+# The router holds them there (grt_clock_layers.tcl), but a net rerouted
+# incrementally after a repair loses that range: in top-route-6 the arm
+# clock_band_east1 came out with 239 um of guides on M2 to M5 and 120 ps of
+# wire delay at SS. A guide on M2 to M5 that spans more than one tile is
+# routing rather than pin access; a slice pin's net may have a few um of it.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_nets 0
+set low_nets {}
+foreach net [$block getNets] {
+  if {![regexp {^clock_(trunk|half|pair|slice_west|slice_east|branch|band_west|band_east)} [$net getName]]} {
+    continue
+  }
+  incr trunk_nets
+  set low 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {M2 M3 M4 M5}} {
+      continue
+    }
+    set box [$guide getBox]
+    set long [expr {max([$box dx], [$box dy])}]
+    if {$long > 1.5 * min([$box dx], [$box dy])} {
+      incr low $long
+    }
+  }
+  if {$low > 10 * $dbu} {
+    lappend low_nets [format "%s (%.1f um)" [$net getName] [expr {$low / double($dbu)}]]
+  }
+}
+if {$trunk_nets == 0} {
+  utl::error FLW 922 "route_connect: no trunk net found"
+}
+if {[llength $low_nets]} {
+  utl::error FLW 921 "route_connect: trunk nets globally routed below M6: [join $low_nets {, }]"
+}
+puts "route_connect: $trunk_nets trunk nets globally routed on M6 and M7"
