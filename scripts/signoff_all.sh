@@ -42,11 +42,12 @@ step slice-layout make slice-final
 step slice-views make slice-views-final
 step top-layout make top-final
 
-# Sign off each level in both modes
-step signoff-slice verdict signoff/wcc_slice.toml --out build/signoff/wcc_slice
-step signoff-top verdict signoff/wcc_top.toml --out build/signoff/wcc_top
-
-# Project checks
+# Sign off each level in both modes, with the light checks beside them
+# The steps below read the final databases only and write folders of their own, so they run
+# side by side, in two waves that keep to the machine's 15 cores: the two sign-off runs take
+# 6 cores each, and the timing scripts' sessions one each.
+step signoff-slice verdict signoff/wcc_slice.toml -j 6 --out build/signoff/wcc_slice &
+step signoff-top verdict signoff/wcc_top.toml -j 6 --out build/signoff/wcc_top &
 for design in "$slice/1_2_yosys.v" "$slice/6_final.odb" "$top/1_2_yosys.v" "$top/6_final.odb"; do
   level=$(basename "$(dirname "$(dirname "$design")")")
   step "vt-census-$level-$(basename "${design%.*}")" python3 scripts/vt_census.py "$design"
@@ -54,12 +55,24 @@ done
 step trunk-layers python3 scripts/trunk_layers.py "$top/6_final.def"
 step hold-buffers openroad -python -no_init scripts/hold_buffers.py "$slice/4_cts.odb" "$slice/6_final.odb" \
   "$top/4_cts.odb" "$top/6_final.odb"
-step scan-shift-slice scripts/scan_shift.sh wcc_slice "$slice/6_final.v"
-step scan-shift-top scripts/scan_shift.sh wcc_top "$top/6_final.v" "$slice/6_final.v"
-step clock-latency scripts/clock_latency.sh
-step flat-timing scripts/flat_timing.sh
-step xcheck scripts/xcheck.sh
+wait
 
+# Project checks that take several sessions each
+step scan-shift-slice scripts/scan_shift.sh wcc_slice "$slice/6_final.v" &
+step scan-shift-top scripts/scan_shift.sh wcc_top "$top/6_final.v" "$slice/6_final.v" &
+step clock-latency scripts/clock_latency.sh --jobs 4 &
+step flat-timing scripts/flat_timing.sh --jobs 4 &
+step xcheck scripts/xcheck.sh &
+wait
+
+# Count the failures from the summary, since the steps of a wave ran in subshells
+failed=$(grep -c ' FAIL ' "$summary")
+expected=17
+steps=$(grep -c . "$summary")
+if ((steps != expected)); then
+  echo "signoff: $steps steps in the summary, expected $expected"
+  failed=$((failed + 1))
+fi
 echo "signoff: $failed failed step(s), summary in $summary"
 cat "$summary"
 [[ $failed == 0 ]]
