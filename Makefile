@@ -33,6 +33,7 @@ help:
 	@echo "make slice-final    slice to GDS"
 	@echo "make top-final      top to GDS on the routed slice's views"
 	@echo "make views          hand-off views of both levels in build/handoff"
+	@echo "make reports        hand-off timing and IR excerpts and the Vt census from the last sign-off runs"
 	@echo "make signoff        rebuild both levels to GDS, sign off, and run the project's checks"
 	@echo "make scan-sim       scan shift simulation through every chain of both final netlists"
 	@echo "make flat-timing    flat timing of both levels in both modes at SS and FF"
@@ -140,6 +141,17 @@ early:
 .PHONY: views
 views: slice-views-final top-final
 	scripts/handoff.sh
+
+# Hand-off reports and Vt census from the last sign-off runs of both levels
+# The layout names label the excerpts; give the runs' names from runs/runs.rst.
+SLICE_LAYOUT ?= slice-route-7
+TOP_LAYOUT ?= top-route-7
+.PHONY: reports
+reports:
+	python3 scripts/handoff_reports.py build/signoff/wcc_slice --layout $(SLICE_LAYOUT) --excerpt runs/wcc_slice_reports.rst
+	python3 scripts/handoff_reports.py build/signoff/wcc_top --layout $(TOP_LAYOUT) --excerpt runs/wcc_top_reports.rst
+	python3 scripts/vt_census.py --detail --rst runs/vt_census.rst $(SLICE_RESULTS)/1_2_yosys.v \
+	  $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
 
 # The project's own checks on the final layouts
 .PHONY: scan-sim flat-timing clock-latency xcheck

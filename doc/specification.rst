@@ -816,14 +816,19 @@ up the channel between its two slices to the foot of the band, where one
 buffer drives west and one east along the band. The branch runs where the
 channel lies farthest from the M7 supply straps. Each clock gate of the top,
 and each run of ungated registers up to 40 um long behind its own BUFx4f,
-hangs on the nearest arm. The tree step builds only the nets below those gates
-and runs. After the tree is built, every group of band registers is delayed by
-chains of LVT BUFx2 (RVT where a last trim is needed) to the slices' own
-total, which is the slice pins' arrival plus the slice registers' mean arrival
-from their pin.
+hangs on the nearest arm through a BUFx4f feeder of its own, which stands
+beside the arm buffer, so that the arm net is a few um long and each
+feeder's net is one run to its group. The tree step builds only the nets
+below those gates and runs. After the tree is built, every group of band
+registers is delayed by chains of LVT BUFx2 (RVT where a last trim is
+needed) at the group to the slices' own total, which is the slice pins'
+arrival plus the slice registers' mean arrival from their pin. From then on
+every cell of the trunk, arms, feeders, chains and runs is fixed in place,
+so that no later legalizing moves a pin of a trunk net, and the run stops
+before detailed routing if a trunk net's global route leaves M6 and M7.
 
 The router holds every clock net that drives no register to M6 and M7, and
-the trunk, its branches and the band arms are routed at three times the
+the trunk, its branches, the band arms and their feeders are routed at three times the
 minimum width and twice the minimum spacing. Three times the width takes the
 wire's resistance to a third. The deck forbids a width that is an even
 multiple of the layer's minimum, so double width is not allowed. The spacing
