@@ -406,3 +406,45 @@ ports, arbiter and flush queue in the middle of the band.
 
 .. image:: pictures/wcc_top_route6_routed.png
    :width: 800
+
+top-route-7: a feeder for each band group, the clock structure held in place
+-----------------------------------------------------------------------------
+
+Reading top-route-6's routed arm found why its loads were late. Timed on the netlist and SPEF
+written from ``5_route_routed.odb`` (one corner a session), the arm buffer's output had 20 ps
+of slew at SS and its far loads up to 358 ps, 120 ps later::
+
+    clock_band_east1/Y              361.6 ps  slew  20.5   (SS)
+    clock_delay146/A  (2 um away)   370.8 ps  slew  40.5
+    clock_delay123/A  (150 um away) 481.3 ps  slew 358.7
+
+The net's routed wire lay 231.8 um on M2 to M5 and 6.6 um on M6 and M7, although it carried
+the trunk's rule; every other trunk, branch and arm net ran on M6 and M7. A fresh global route
+of ``4_cts.odb`` (same settings, 4 threads) put the arm on M6 and M7 (46 M6 and 18 M7
+guides), so the global-route stage itself was not the cause. Between ``4_cts.odb`` and
+``5_1_grt.odb`` the legalizing after the stage's repairs moved three chain buffers by one row,
+one of them (``clock_delay138``) on this arm; the incremental global route that followed
+rerouted the arm without the clock layer range. Even on M6 and M7, an arm that drives eleven
+groups spread over the band gave its loads 112 to 116 ps of slew at SS (``clock_band_west2``).
+
+Three changes, all in the clock tree step and before detailed routing:
+
+- ``flow/wcc_top/cts_trunk.tcl`` gives every group a BUFx4f feeder beside its arm buffer. The
+  arm net is then a few um long, and each feeder drives one run to its group under the
+  trunk's rule. The delay chains stay at their groups.
+- ``flow/wcc_top/cts_balance.tcl`` sets every cell of the trunk, arms, feeders, chains and
+  register runs FIRM after the balance, so that no later legalizing moves a pin of a trunk
+  net.
+- ``flow/wcc_top/route_connect.tcl``, the hook ahead of detailed routing, stops the run if a
+  trunk net's global-route guides span more than 10 um on M2 to M5 (pin access and the few um
+  into a slice pin stay below that). On top-route-6's ``5_1_grt.odb`` it stops with
+  ``FLW-0921 ... clock_band_east1_out (238.8 um)``.
+
+top-route-7 reused top-route-6's synthesis and placement (the stages' keys were unchanged) and
+ran from the tree step at the pinned 8 threads. The tree step made 45 feeders on 8 arms and
+balanced the band to a slice total of 494.3 ps, worst group 9.9 ps off, with 195 delay buffers
+(259 in top-route-6) and 289 clock structure cells held in place. At the tree step's estimate
+the band registers spread over 25.1 ps nominal at SS (616.4 to 641.5 ps), with at most 28.3 ps
+of clock slew, and the tree step's repair inserted 1,663 hold buffers (3,244 in top-route-6).
+Global route found 73 trunk nets on M6 and M7 and left setup at +25.9 ps and hold at +12.0 ps
+(with the 12 ps margin) after its repairs (top-route-6: -59.4 ps).

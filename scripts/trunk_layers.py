@@ -2,9 +2,9 @@
 # mclk trunk layers on the routed top
 #
 # Usage: scripts/trunk_layers.py DEF
-# Every net of the trunk, its branches and the band arms must run on M6 and M7 with the
-# trunk's non-default rule. Below M6 only the pin access at each buffer may lie, 2 um a pin
-# at most.
+# Every net of the trunk, its branches, the band arms and their feeders must run on M6 and M7
+# with the trunk's non-default rule. Below M6 only the pin access at each buffer may lie, 2 um
+# a pin at most; a net no longer than that may lie below M6 entirely.
 import collections
 import re
 import sys
@@ -74,7 +74,9 @@ def main():
             failures.append(f"{name} has no {RULE}")
         if low > limit:
             failures.append(f"{name} has {low:.1f} um below M6, {limit:.0f} um allowed for {pins} pins")
-        if upper == 0.0:
+        # A net no longer than its pin access needs no M6 or M7: an arm drives its feeders
+        # beside it, and a slice buffer stands under its slice pin.
+        if upper == 0.0 and low > limit:
             failures.append(f"{name} has no wire on M6 or M7")
     if checked == 0:
         print("trunk layers: FAIL, no trunk net found")
