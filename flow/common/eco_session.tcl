@@ -118,13 +118,20 @@ if {$step eq "repair"} {
   show start $rows
 
   # Decide which repairs the mode needs
+  # A level may ask for hold repair wherever hold is below the margin, not only where it
+  # misses (ECO_HOLD_BELOW_MARGIN = 1). The route session routes the whole block again, which
+  # moved top-route-7's FF hold from +0.2 to -1.5 ps on endpoints that the stage had left alone.
+  set hold_trigger 0.0
+  if {[info exists ::env(ECO_HOLD_BELOW_MARGIN)] && $::env(ECO_HOLD_BELOW_MARGIN) == 1} {
+    set hold_trigger $::env(ECO_HOLD_MARGIN)
+  }
   set setup_misses 0
   set hold_misses 0
   foreach row $rows {
     if {[lindex $row 1] < 0} {
       incr setup_misses
     }
-    if {[lindex $row 3] < 0} {
+    if {[lindex $row 3] < $hold_trigger} {
       incr hold_misses
     }
   }

@@ -4,5 +4,6 @@
 # the do-not-touch clock cells before the router runs again.
 set ::eco_setup_margin 5
 set ::eco_hold_margin 5
+set ::env(ECO_HOLD_BELOW_MARGIN) 1
 set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] straighten.tcl]
 source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
