@@ -931,8 +931,14 @@ The routed third structure (top-route-6 before its ECO, clock latency script)
 read the slice pins at 278.3 to 308.2 ps and the slices' registers and macros
 at 516.8 to 615.3 ps, but one band arm, which drives eleven delay chains over
 the band, put the stream ports' registers at up to 728.3 ps: an insertion
-delay of 728.3 ps and a skew of 211.5 ps. After three structures both caps
-are missed. The best figures remain the second structure's.
+delay of 728.3 ps and a skew of 211.5 ps. With a feeder for each group and
+the structure held in place (top-route-7), the band's registers came to
+569.5 to 632.1 ps on the routed layout, 632.1 ps and 115.3 ps in all, and
+after the eco stage's full detailed route, which took two trunk nets partly
+onto M4, to 651.5 ps and 116.7 ps on the final layout (clock latency script,
+``make signoff``). After three structures both caps are missed. The best
+insertion delay is top-route-7's, the best skew the second structure's
+(101.3 ps).
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

@@ -136,3 +136,48 @@ The top (top-route-5) stopped in its ECO stage (runs/top_route.rst), so the top'
 its Vt census of the final netlist, the trunk layer check, the hold buffer count, the top's
 scan shift, the clock latency and the flat timing all failed for want of a final layout. The
 Vt census passed on both synthesized netlists and on the slice's final database.
+
+Third run, on the existing build
+--------------------------------
+
+``make signoff`` ran at commit ``241df34`` on the build folder that held slice-route-7 and the
+just finished top-route-7 (flow at ``6e36e5a``, from the tree step on). Every layout stage
+found its inputs unchanged by content and was reused; the slice views were written again, came
+out byte-identical, and so left the top's stages current. This run is therefore the sign-off
+of those two layouts, not a rebuild from a clean clone. The sign-off runs and the project
+checks now run side by side in two waves (6 cores for each sign-off run), so the whole run
+after the layouts took 59 minutes. Summary::
+
+    platform                 pass      0 s
+    slice-layout             pass      2 s
+    slice-views              pass     59 s
+    top-layout               pass      7 s
+    vt-census-wcc_slice-1_2_yosys pass      0 s
+    vt-census-wcc_slice-6_final pass      1 s
+    vt-census-wcc_top-1_2_yosys pass      1 s
+    vt-census-wcc_top-6_final pass      3 s
+    trunk-layers             FAIL      1 s
+    hold-buffers             pass      4 s
+    signoff-slice            pass    777 s
+    signoff-top              FAIL   3113 s
+    xcheck                   pass      6 s
+    scan-shift-slice         pass     77 s
+    clock-latency            FAIL    173 s
+    scan-shift-top           pass    212 s
+    flat-timing              FAIL    363 s
+
+- ``wcc_slice``: SIGNOFF PASS, 28 checks passed (setup +8.2 ps, hold +2.9 ps).
+- ``wcc_top``: SIGNOFF FAIL on hold at FF, -1.48 ps on two scan links in func and shift, and
+  DRC open with two V7.M7.EN.1 markers at the core's east edge. The ir, clocks and electrical
+  checks failed only on pending rows that no longer fail (top IR drop, pin slew, clock slew)
+  and the setup row; those rows are removed. Details in runs/top_route.rst.
+- trunk-layers: 24 failures with the script as it ran; 16 of them were short nets that have no
+  M6 or M7 by design (an arm net to its feeders, a slice buffer to its pin). The script was
+  changed at ``dd3f98d`` to pass a net no longer than its pin access, and fails 8 nets of
+  top-route-7 run again by hand.
+- clock-latency: 651.5 ps insertion delay and 116.7 ps skew at SS, over 595 and 100 ps.
+- flat-timing: func FF hold -3.4 ps from the top input ``dr0_credit`` into
+  ``u_slice0/u_drain.credit[0]``; the band inputs reach the slice's port buffers 19.4 ps before
+  its mean register arrival at FF.
+- Both scan shift simulations, the four-state check, the Vt census (no SLVT) and the hold
+  buffer count passed.

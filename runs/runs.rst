@@ -249,3 +249,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - (see record)
      - `top routing <top_route.rst>`_
+   * - top-route-7 (make signoff)
+     - wcc_top
+     - GDS, whole sign-off, SIGNOFF FAIL on hold (2 endpoints) and DRC (2 markers)
+     - +9.7
+     - 0
+     - -1.48 (func and shift, the same 2 endpoints)
+     - 0
+     - 2 (V7.M7.EN.1)
+     - (see record)
+     - `top routing <top_route.rst>`_
+   * - slice-route-7 (make signoff, third run)
+     - wcc_slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 3,971
+     - `make signoff <make_signoff.rst>`_ (the same layout, signed off again)

@@ -448,3 +448,66 @@ the band registers spread over 25.1 ps nominal at SS (616.4 to 641.5 ps), with a
 of clock slew, and the tree step's repair inserted 1,663 hold buffers (3,244 in top-route-6).
 Global route found 73 trunk nets on M6 and M7 and left setup at +25.9 ps and hold at +12.0 ps
 (with the 12 ps margin) after its repairs (top-route-6: -59.4 ps).
+
+Detailed routing converged to zero violations in 62 minutes (10,952 violations after the first
+pass, 1,248, 763, then 2 and 0). The eco stage measured the routed database::
+
+    eco: before func  slow setup    17.6 ps (TNS      0.0)  hold    25.5 ps (TNS      0.0)
+    eco: before func  fast setup   271.2 ps (TNS      0.0)  hold     0.2 ps (TNS      0.0)
+    eco: before shift slow setup   974.0 ps (TNS      0.0)  hold    33.9 ps (TNS      0.0)
+    eco: before shift fast setup  1057.0 ps (TNS      0.0)  hold    -0.4 ps (TNS     -0.4)
+
+The functional mode met at both corners, so its session repaired nothing; the shift mode's one
+miss took 5 hold buffers. The stage then routed the whole block again in detail from its
+global routes (44,048 nets, 60 minutes, zero violations) and measured once more::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  17.6 (0.0)             9.2 (0.0)              25.5 (0.0)             23.9 (0.0)
+    eco: func   fast  271.2 (0.0)            256.1 (0.0)            0.2 (0.0)              -1.5 (-1.9)
+    eco: shift  slow  974.0 (0.0)            974.1 (0.0)            33.9 (0.0)             33.4 (0.0)
+    eco: shift  fast  1057.0 (0.0)           1057.1 (0.0)           -0.4 (-0.4)            1.7 (0.0)
+
+Routing the whole block again for five buffers moved every wire, and functional hold at FF
+went from +0.2 to -1.5 ps on two endpoints, which the stage, with one pass, does not repair.
+A detailed route of only the changed nets, with the other wires kept, was tried again in a
+separate session on top-route-6's ECO database (6 threads): it reported 843,566 violations at
+30% of its first pass, as the slice's trial had, and was stopped. The finish stage took 6
+minutes. From the tree step to GDS the run took 2 hours 20 minutes.
+
+Sign-off of top-route-7 (``make signoff``, third run, runs/make_signoff.rst)::
+
+    SIGNOFF FAIL wcc_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical;
+      open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    fail pending/setup/func/SS: nothing fails under the pending row wcc_top:slack:setup/func/SS
+    fail hold/func/FF: -0.00148 ns (at least 0), u_flush_queue/g_entry[5].buf_q[0]$_DFF_P_/QN
+      to u_port1/head_payload[314]$_DFF_P_/SI; 2 of 13180 endpoints miss, by 0.001937 ns in all
+    fail hold/shift/FF: the same two endpoints
+    fail pending/slew/* (electrical and clocks), pending/drop/* (ir): nothing fails under the
+      pending rows: remove the rows
+    OPEN drc: rule/V7.M7.EN.1: 2 markers at (816.91, 142.44) and (816.98, 1.80)
+
+So setup in every mode and corner (func SS +9.7 ps), the pin slew, the clock slew at TT, the
+static IR drop at the bumps, LVS, routing and the rest passed; the ir, clocks and electrical
+failures are only the pending rows that no longer fail, which are now removed. What stands
+between top-route-7 and SIGNOFF PASS is hold at FF on two scan links, -1.48 ps, and two V7
+enclosure markers at the core's east edge. The two hold endpoints are scan links from the flush
+queue into ``u_port1``'s head registers, whose clock arrives 73 ps later at FF than the flush
+queue's: the two band groups are balanced at SS only. Four RVT BUFx2 hold buffers were already
+on each.
+
+Other figures of the run: 5,849 hold buffers at the top (2,005 on input ports, 1,496 on scan,
+2,348 functional), 213,075 standard cells with no SLVT, 765.7 mm of wire, 630 mW at SS.
+``scripts/trunk_layers.py`` failed 8 trunk nets with 4.0 to 16.3 um below M6; on the routed
+database before the eco stage the same check found 4 (written DEF of ``5_route_routed.odb``):
+the eco stage's full detailed route took ``clock_trunk_2`` and ``clock_half0_1`` partly onto M4
+(11.5 and 13.6 um), and the clock latency script read the slice pins about 20 ps later after
+it (runs/clock_structure.rst).
+
+What follows: the eco stage now repairs hold at the top wherever it is below its 5 ps margin
+(top-route-8 is that stage run again on top-route-7's routed database), and its full detailed
+route should keep the trunk's wires, which no repair touches.
+
+The final top-route-7 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
+
+.. image:: pictures/wcc_top_route7.png
+   :width: 800

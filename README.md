@@ -10,28 +10,31 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice: ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_route6.png)
 
-![Routed top: the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route4.png)
+![Routed top (top-route-7): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route7.png)
 
-**Status: not signed off.** The slice signs off: slice-route-7, rebuilt by `make signoff` from a fresh checkout on a new machine (the same layout as slice-route-6), gives SIGNOFF PASS at `wcc_slice` (28 checks), and SIGNOFF PASS with `signoff run --release` (29 checks). The top does not: in that run top-route-5 stopped in its ECO stage, and top-route-6, built beside it with the placement fix for wandering buffer runs, routed to zero violations but did not reach a final layout before the session ended (its ECO's detailed route had 3,938 violations after five passes). The mclk insertion delay and skew targets are missed after three clock structures; the best figures are the second structure's. The last top layout with sign-off figures is top-route-4. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice signs off: slice-route-7 gives SIGNOFF PASS at `wcc_slice` (28 checks, `make signoff`, third run) and SIGNOFF PASS with `signoff run --release` (29 checks, second run). The top does not yet: top-route-7, built by the committed flow and signed off by `make signoff` on that build, gives SIGNOFF FAIL on hold at FF alone (-1.48 ps on two scan links, in func and shift) with DRC open (two V7 enclosure markers at the core's east edge); setup in every mode and corner, pin and clock slew, the static IR drop at the bumps, LVS and the rest pass. The mclk insertion delay and skew targets are missed after three clock structures (651.5 ps and 116.7 ps at SS against 595 and 100 ps), and flat timing misses hold by 3.4 ps at FF on one top input into a slice. `make signoff` has not been run from a clean clone with this flow. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
 *estimate* rest on the macros' typical-only timing views. slice-route-7 (the same layout as
-slice-route-6) and top-route-4 are the latest final layouts. top-route-4 was built by an
-earlier flow with the second clock structure, and its eco stage was not run. The committed
-flow builds the third clock structure, which top-route-6 reached only up to detailed routing.
+slice-route-6) and top-route-7 are the latest final layouts, both built by the committed flow
+and signed off by `make signoff` (third run, [runs/make_signoff.rst](runs/make_signoff.rst)).
+The timing and IR drop excerpts of that run are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst)
+and [runs/wcc_top_reports.rst](runs/wcc_top_reports.rst), and the Vt census in
+[runs/vt_census.rst](runs/vt_census.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +8.2 ps in both modes | slice-route-6, slice-route-7 |
 | Hold at FF, slice | 8 ps uncertainty | +2.9 ps in both modes, with 2,294 hold buffers (912 on input ports, 856 on scan, 526 functional; 3,023 in slice-route-5) | slice-route-6, slice-route-7 |
 | Clock slew, slice | 60 ps at TT | 44.7 ps at the worst pin | slice-route-6 |
-| mclk setup and hold, top | as above | func setup -142.5 ps on 8 reset paths across the row (+16.1 ps in top-route-3); hold -16.5 ps at FF in func and -20.2 ps in shift; 5,938 hold buffers (8,110 in top-route-3) | top-route-4 |
-| Flat timing across both levels | met in both modes at SS and FF | func SS setup -142.5 ps (the top's reset paths), boundary setup -26.3 ps, hold -16.5 ps at FF; hold inside the slices equal flat and alone | top-route-4 with slice-route-6 |
-| Insertion delay | at most 595 ps across both levels | 657.0 ps late at SS at the latest register (710.5 ps with the first structure, 728.3 ps with the third on the routed top-route-6 before its ECO); missed after three structures | top-route-4 with slice-route-6 |
-| Skew across both levels | at most 100 ps | 101.3 ps at SS (143.1 ps with the first structure, 211.5 ps with the third); missed after three structures | top-route-4 with slice-route-6 |
-| SLVT instances | 0 in every netlist | 0 in the synthesized and routed netlists of both levels (22,944 and 67,387 slice cells, 19,014 and 214,743 top cells, fill included) | slice-route-6, top-route-4 |
+| Clock slew, top | 60 ps at TT | 29.1 ps at the worst pin (84.4 ps in top-route-4) | top-route-7 |
+| mclk setup and hold, top | as above | setup met in both modes at SS, TT and FF (func SS +9.7 ps); hold -1.48 ps at FF on 2 scan links in func and shift; 5,849 hold buffers (2,005 on input ports, 1,496 on scan, 2,348 functional; 5,938 in top-route-4) | top-route-7 |
+| Flat timing across both levels | met in both modes at SS and FF | func FF hold -3.4 ps from the top input dr0_credit into a slice; func SS setup +8.2 ps and both shift corners met; hold inside the slices equal flat and alone | top-route-7 with slice-route-7 |
+| Insertion delay | at most 595 ps across both levels | 651.5 ps late at SS at the latest register (632.1 ps on the same layout before its eco stage; 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-7 with slice-route-7 |
+| Skew across both levels | at most 100 ps | 116.7 ps at SS (best: 101.3 ps with the second structure, top-route-4); missed after three structures | top-route-7 with slice-route-7 |
+| SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels (22,944 and 67,387 slice cells, 19,014 and 213,075 top cells, fill included) | slice-route-7, top-route-7 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
 | Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
@@ -41,11 +44,11 @@ flow builds the third clock structure, which top-route-6 reached only up to deta
 | Writes that each evict a line | (design review R15) | 400 per 1,000 cycles to one slice, 2,000 over all eight | bench, +test=evict |
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
-| Static IR drop, slice | 1% | 0.49% on VDD | slice-route-6 |
-| Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD, 2.14% on VSS at the band's lowest row; VSS missed (5.89% and 5.54% in top-route-3) | top-route-4 |
-| Power | | slice 76.6 mW, block 631.5 mW at SS on the workload (estimate) | slice-route-5, top-route-3 |
-| DRC and LVS | no class of error beyond a stock block's | slice: pass; top: LVS passes, DRC fails with 59 width markers at the trunk's jogs (passed in top-route-3) | slice-route-6, top-route-4 |
-| Scan | every chain shifts | all 36 chains pass on the routed netlists: 32 of 1,345 flops through the slices, 3 of 1,691 and 1 of 175 in the top | top-route-2 with slice-route-4 |
+| Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS | slice-route-7 |
+| Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate; 2.14% on VSS in top-route-4); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-7 |
+| Power | | slice 76.5 mW, block 630.0 mW at SS on the workload (estimate) | slice-route-7, top-route-7 |
+| DRC and LVS | no class of error beyond a stock block's | slice: pass; top: LVS passes, DRC open with 2 V7.M7.EN.1 markers at the core's east edge (the trunk's 59 width markers of top-route-4 are gone) | slice-route-7, top-route-7 |
+| Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-7 with slice-route-7 |
 
 ## Using the repository
 
@@ -60,7 +63,8 @@ Build output goes to `build/`.
 | `make model` | the reference model's self-check and the two Murphi models (outside CI, needs the package `rumur`) |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views, `make slice-views-final`) |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC), and their manifest with sizes and checksums in `runs/handoff_manifest.txt` |
-| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks; about three hours, summary in `build/signoff-all/summary.txt` |
+| `make signoff` | rebuilds both levels to GDS (stages whose inputs are unchanged by content are reused), runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks side by side; about five hours from an empty `build/` (slice about 95 minutes, top from synthesis about three hours, then an hour of checks), summary in `build/signoff-all/summary.txt` |
+| `make reports` | from the last sign-off runs: the timing and IR drop reports whole in `build/handoff/reports/` and as excerpts in `runs/wcc_slice_reports.rst` and `runs/wcc_top_reports.rst`, and the Vt census in `runs/vt_census.rst` |
 | `make scan-sim`, `make flat-timing`, `make clock-latency`, `make xcheck` | the project's own checks one at a time |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at the top and
