@@ -44,10 +44,13 @@ step top-layout make top-final
 
 # Sign off each level in both modes, with the light checks beside them
 # The steps below read the final databases only and write folders of their own, so they run
-# side by side, in two waves that keep to the machine's 15 cores: the two sign-off runs take
-# 6 cores each, and the timing scripts' sessions one each.
-step signoff-slice verdict signoff/wcc_slice.toml -j 6 --out build/signoff/wcc_slice &
-step signoff-top verdict signoff/wcc_top.toml -j 6 --out build/signoff/wcc_top &
+# side by side, in two waves that keep to the machine's 15 cores. The slice is signed off
+# before the top, since the top's levels check reads the slice's report, which a slice run
+# empties first; each run takes 8 cores, and the timing scripts' sessions one each.
+(
+  step signoff-slice verdict signoff/wcc_slice.toml -j 8 --out build/signoff/wcc_slice
+  step signoff-top verdict signoff/wcc_top.toml -j 8 --out build/signoff/wcc_top
+) &
 for design in "$slice/1_2_yosys.v" "$slice/6_final.odb" "$top/1_2_yosys.v" "$top/6_final.odb"; do
   level=$(basename "$(dirname "$(dirname "$design")")")
   step "vt-census-$level-$(basename "${design%.*}")" python3 scripts/vt_census.py "$design"
