@@ -269,3 +269,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 3,971
      - `make signoff <make_signoff.rst>`_ (the same layout, signed off again)
+   * - top-route-8
+     - wcc_top
+     - GDS (top-route-7's routed database through the changed eco stage); sign-off's timing groups only, every setup and hold item passes
+     - +10.1
+     - 0
+     - +4.75
+     - 0
+     - not run
+     - (see record)
+     - `top routing <top_route.rst>`_

@@ -511,3 +511,44 @@ The final top-route-7 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
 
 .. image:: pictures/wcc_top_route7.png
    :width: 800
+
+top-route-8: the eco stage again, repairing hold below its margin
+-----------------------------------------------------------------
+
+top-route-8 is top-route-7's routed database (``5_route_routed.odb``, the same stages up to
+detailed routing, reused by their keys) taken through the eco stage as changed at ``7fd6456``:
+the top now repairs hold wherever it is below the stage's 5 ps margin. It ran in a separate
+build folder at the pinned 8 threads, beside top-route-7's sign-off. The stage added 4 hold
+buffers for func and 4 for shift, routed the whole block again (zero violations, 75 minutes)
+and measured::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  17.6 (0.0)             11.0 (0.0)             25.5 (0.0)             24.7 (0.0)
+    eco: func   fast  271.2 (0.0)            256.5 (0.0)            0.2 (0.0)              4.8 (0.0)
+    eco: shift  slow  974.0 (0.0)            974.0 (0.0)            33.9 (0.0)             33.4 (0.0)
+    eco: shift  fast  1057.0 (0.0)           1057.1 (0.0)           -0.4 (-0.4)            5.2 (0.0)
+
+Only the timing groups of sign-off were run on it, in that build's checkout, whose pending
+list still held the setup, hold and slew rows (``signoff run signoff/wcc_top.toml -j 14
+--only slack,clocks,electrical``, a partial run, which is no sign-off)::
+
+    setup/func/SS   pass  0.010105 ns, stf_valid to u_flush_queue/g_entry[7].u_entry_gate.u_icg/ENA
+    hold/func/FF    pass  0.004752 ns, u_port0/head_payload[259]$_DFF_P_/QN to u_port0/launch_be[3]$_DFF_P_/D
+    hold/shift/FF   pass  0.004752 ns, the same path
+    hold/func/TT    pass  0.011367 ns
+    setup/shift/SS  pass  0.94583 ns
+    FAIL slack, clocks, electrical: only "nothing fails under the pending row ...: remove the row"
+      for hold/func, hold/shift, setup/func/SS, electrical slew and clock slew
+
+So every setup and hold item at SS, TT and FF in both modes passes on top-route-8, with the
+pin and clock slew. The rest of sign-off (DRC, LVS, IR drop, routing and the others) was not
+run on it; top-route-7's DRC found 2 V7.M7.EN.1 markers at the core's east edge, in the grid,
+which the eco stage does not touch. ``scripts/trunk_layers.py`` on its final DEF fails 5 nets
+(4.4 to 10.7 um below M6 on four feeders and ``clock_pair0_1``); this time the full detailed
+route left ``clock_trunk_2`` and ``clock_half0_1`` on M6. The clock latency and flat timing
+scripts were not run on it.
+
+The final top-route-8:
+
+.. image:: pictures/wcc_top_route8.png
+   :width: 800
