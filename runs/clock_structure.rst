@@ -268,3 +268,9 @@ and stays over 595 ps.
 
 Both targets stay missed and pending. The insertion delay of 651.5 ps is the best final figure
 so far (657.0 ps in top-route-4), the skew of 116.7 ps is not (101.3 ps).
+
+top-route-8, the same routed database through the eco stage again (a different full detailed
+route, which this time left ``clock_trunk_2`` and ``clock_half0_1`` on M6), read 632.0 ps and
+115.2 ps on its final layout: within 0.1 ps of top-route-7 before its eco stage. The trunk's
+wires therefore decide about 20 ps of the insertion delay, and the eco stage's full detailed
+route should keep them as they were routed.

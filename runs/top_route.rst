@@ -552,3 +552,10 @@ The final top-route-8:
 
 .. image:: pictures/wcc_top_route8.png
    :width: 800
+
+Run afterwards on top-route-8 with slice-route-7: the clock latency script read 632.0 ps of
+insertion delay and 115.2 ps of skew at SS (top-route-7 final: 651.5 and 116.7 ps), and the
+flat timing script missed only func FF hold, by 0.1 ps, from the top input ``dr0_credit`` into
+``u_slice0/u_drain.credit[0]`` (top-route-7: -3.4 ps); func SS setup was +8.2 ps inside the
+slices and +49.5 ps across the boundary. The band inputs reached the slices' port buffers
+17.9 ps before their mean register arrival at FF.

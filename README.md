@@ -12,7 +12,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed top (top-route-7): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route7.png)
 
-**Status: not signed off.** The slice signs off: slice-route-7 gives SIGNOFF PASS at `wcc_slice` (28 checks, `make signoff`, third run) and SIGNOFF PASS with `signoff run --release` (29 checks, second run). The top does not yet: top-route-7, built by the committed flow and signed off by `make signoff` on that build, gives SIGNOFF FAIL on hold at FF alone (-1.48 ps on two scan links, in func and shift) with DRC open (two V7 enclosure markers at the core's east edge); setup in every mode and corner, pin and clock slew, the static IR drop at the bumps, LVS and the rest pass. top-route-8, the same routed database through the eco stage that now repairs hold below its 5 ps margin, passes every setup and hold item of sign-off's timing groups (+10.1 ps setup at SS, +4.75 ps hold at FF; a partial run, `--only slack,clocks,electrical`); its whole sign-off has not been run, and the two DRC markers, in the grid, are still expected there. The mclk insertion delay and skew targets are missed after three clock structures (651.5 ps and 116.7 ps at SS against 595 and 100 ps), and flat timing misses hold by 3.4 ps at FF on one top input into a slice. `make signoff` has not been run from a clean clone with this flow. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The slice signs off: slice-route-7 gives SIGNOFF PASS at `wcc_slice` (28 checks, `make signoff`, third run) and SIGNOFF PASS with `signoff run --release` (29 checks, second run). The top does not yet: top-route-7, built by the committed flow and signed off by `make signoff` on that build, gives SIGNOFF FAIL on hold at FF alone (-1.48 ps on two scan links, in func and shift) with DRC open (two V7 enclosure markers at the core's east edge); setup in every mode and corner, pin and clock slew, the static IR drop at the bumps, LVS and the rest pass. top-route-8, the same routed database through the eco stage that now repairs hold below its 5 ps margin, passes every setup and hold item of sign-off's timing groups (+10.1 ps setup at SS, +4.75 ps hold at FF; a partial run, `--only slack,clocks,electrical`); its whole sign-off has not been run, and the two DRC markers, in the grid, are still expected there. The mclk insertion delay and skew targets are missed after three clock structures (632.0 ps and 115.2 ps at SS on top-route-8 against 595 and 100 ps), and flat timing misses hold by 0.1 ps at FF on one top input into a slice (top-route-8). `make signoff` has not been run from a clean clone with this flow. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
@@ -31,9 +31,9 @@ and [runs/wcc_top_reports.rst](runs/wcc_top_reports.rst), and the Vt census in
 | Clock slew, slice | 60 ps at TT | 44.7 ps at the worst pin | slice-route-6 |
 | Clock slew, top | 60 ps at TT | 29.1 ps at the worst pin (84.4 ps in top-route-4) | top-route-7 |
 | mclk setup and hold, top | as above | top-route-8: setup +10.1 ps and hold +4.75 ps, met in both modes at SS, TT and FF (sign-off's timing groups only). top-route-7: setup met (func SS +9.7 ps), hold -1.48 ps at FF on 2 scan links in func and shift; 5,849 hold buffers (2,005 on input ports, 1,496 on scan, 2,348 functional; 5,938 in top-route-4) | top-route-8, top-route-7 |
-| Flat timing across both levels | met in both modes at SS and FF | func FF hold -3.4 ps from the top input dr0_credit into a slice; func SS setup +8.2 ps and both shift corners met; hold inside the slices equal flat and alone | top-route-7 with slice-route-7 |
-| Insertion delay | at most 595 ps across both levels | 651.5 ps late at SS at the latest register (632.1 ps on the same layout before its eco stage; 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-7 with slice-route-7 |
-| Skew across both levels | at most 100 ps | 116.7 ps at SS (best: 101.3 ps with the second structure, top-route-4); missed after three structures | top-route-7 with slice-route-7 |
+| Flat timing across both levels | met in both modes at SS and FF | func FF hold -0.1 ps from the top input dr0_credit into a slice (-3.4 ps on top-route-7); everything else met, hold inside the slices equal flat and alone | top-route-8 with slice-route-7 |
+| Insertion delay | at most 595 ps across both levels | 632.0 ps late at SS at the latest register (651.5 ps in top-route-7, 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-8 with slice-route-7 |
+| Skew across both levels | at most 100 ps | 115.2 ps at SS (116.7 ps in top-route-7; best: 101.3 ps with the second structure, top-route-4); missed after three structures | top-route-8 with slice-route-7 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels (22,944 and 67,387 slice cells, 19,014 and 213,075 top cells, fill included) | slice-route-7, top-route-7 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
