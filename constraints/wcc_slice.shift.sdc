@@ -28,10 +28,13 @@ set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers
 # The tester and the top's wiring get half the shift period on each side. The minimum delays
-# are zero, as in the functional mode.
+# are zero but for the scan inputs, which take the functional mode's -26 ps: in the flat timing
+# of top-route-8 with slice-route-7 they reached the slice 19.4 ps before its mean register
+# arrival at FF, less 6 ps (the functional constraints give the derivation).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival mclk]
 set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min -26 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1041,16 +1041,44 @@ Budgets across the slice boundary
 ---------------------------------
 
 The slice's constraints give its ports the delays below, counted like the
-top's from the mean clock arrival. Every minimum delay is zero, because the
-top times hold into and out of the slice again against the slice's own
-timing view, and the flat timing of both levels is checked as well.
+top's from the mean clock arrival. The minimum delays of the band, drain and
+scan inputs come from the top's earliest launch; the other minimum delays are
+zero, because the top times hold into and out of the slice again against the
+slice's own timing view, and the flat timing of both levels is checked as
+well.
 
-The top's earliest launch bounds the band inputs' minimum delay from below.
-In the flat timing of top-route-3 with slice-route-5 at FF, the earliest band
-input reached a slice's port buffer 10.6 ps (``u_slice7``) and 11.0 ps
-(``u_slice0``) after that slice's mean register arrival, so a minimum delay
-of zero is 10 ps on the safe side. The slice keeps zero until a routed pair
-of the second clock structure gives the figure again.
+``scripts/flat_timing.sh`` reads, in the whole design, each slice input's
+earliest arrival at the first cells inside the slice against that slice's
+mean register arrival, and gives the least over the eight slices. On
+top-route-8 with slice-route-7 (flat timing of 2026-12-26) these were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - SS
+     - FF
+     - Minimum input delay
+   * - band inputs (``wr_*``, ``fl_valid``, ``fl_buf``, ``rst_n``)
+     - +39.1 ps
+     - -7.6 ps
+     - -14 ps
+   * - ``dr_credit``
+     - -27.7 ps
+     - -29.0 ps
+     - -35 ps
+   * - ``scan_in`` (in ``shift``; the same minimum serves ``func``)
+     - -9.6 ps
+     - -19.4 ps
+     - -26 ps
+
+Each minimum delay is the least figure less 6 ps, the most by which flat hold
+inside a block was seen to read worse than the block alone. ``dr_credit``
+comes straight from the top's ``drK_credit`` port, whose budget counts from
+the mean clock arrival over the registers of both levels, and the slices'
+registers are clocked later than that mean; that is why it arrives earliest.
+With a minimum of zero, that path missed hold by 0.1 ps in the flat timing of
+top-route-8 while the top alone, on the slice's fast view, gave it +11.9 ps.
 
 .. list-table::
    :header-rows: 1

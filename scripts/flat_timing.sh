@@ -212,7 +212,8 @@ for session in "${sessions[@]}"; do
   fi
   keys="complete unannotated_loaded_drivers setup_wns setup_tns hold_wns hold_tns inside_setup inside_hold"
   [[ $scope == flat ]] && keys+=" slices boundary_setup boundary_hold"
-  [[ $scope == flat && $mode == func ]] && keys+=" band_input_min_delay"
+  [[ $scope == flat && $mode == func ]] && keys+=" band_input_min_delay drain_input_min_delay"
+  [[ $scope == flat && $mode == shift ]] && keys+=" scan_input_min_delay"
   for key in $keys; do
     value=$(read_figure "$name" "$key")
     if [[ ! $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
@@ -312,10 +313,13 @@ summary=$out/summary.txt
     done
   done
   echo
-  echo "Band inputs' earliest arrival at a slice's port buffers after that slice's mean register"
-  echo "arrival, func, in ps; the slice's constraints give them a minimum input delay of 0 ps"
+  echo "Slice inputs' earliest arrival at a slice's port buffers after that slice's mean register"
+  echo "arrival, in ps, the least over the slices: band and drain inputs in func, scan inputs in shift."
+  echo "The slice's constraints must give each group a minimum input delay no greater than this."
+  printf '%-6s %8s %8s %8s\n' corner band drain scan
   for corner in $corners; do
-    printf '%-6s %8s\n' "$corner" "${figures[flat_func_$corner,band_input_min_delay]:--}"
+    printf '%-6s %8s %8s %8s\n' "$corner" "${figures[flat_func_$corner,band_input_min_delay]:--}" \
+      "${figures[flat_func_$corner,drain_input_min_delay]:--}" "${figures[flat_shift_$corner,scan_input_min_delay]:--}"
   done
   echo
   if ((${#errors[@]})); then

@@ -179,45 +179,71 @@ if {$scope eq "flat"} {
   progress "reported paths through [llength $boundary] slice pins"
 }
 
-# Measure the band inputs' earliest arrival against each slice's mean register arrival
-# This is the least input delay that the slice's constraints may give those inputs. The band
-# inputs enter the slice through its port buffers (input*). Buffers whose net names show the
-# clock, scan, settings or drain credit are left out, and any other input that is not a band
-# input only lowers the figure, so it stays a lower bound.
-if {$scope eq "flat" && $mode eq "func"} {
+# Measure each slice input group's earliest arrival against that slice's mean register arrival
+# This is the least input delay that the slice's constraints may give those inputs. The arrival
+# is read at the first cells inside the slice that each input pin drives (its port buffer, or a
+# hold buffer ahead of it). The drain credit (dr_credit) comes from a top input port, the band
+# inputs from the band's registers, and in shift mode the scan inputs (scan_in*, scan_en) from
+# the top's scan ports and chains.
+proc input_min_delay {slices include exclude} {
   set least ""
   foreach slice $slices {
     set total 0.0
     set count 0
+    # A register that the mode leaves without a clock has no finite arrival
     foreach pin [get_pins $slice/*/CLK] {
       if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late] ||
+          !(abs($early) < 1e6) || !(abs($late) < 1e6)} continue
+      set total [expr {$total + ($early + $late) / 2}]
       incr count
     }
     if {$count == 0} {
-      error "no register clock pin found in $slice"
+      error "no clocked register found in $slice"
     }
     set mean [expr {$total / $count}]
     set earliest ""
-    foreach pin [get_pins $slice/input*/A] {
-      set net [get_full_name [get_nets -of_objects $pin]]
-      if {[regexp {mclk|scan|cfg|dr_credit} $net]} continue
-      foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] {
-        if {[string is double -strict $value] && ($earliest eq "" || $value < $earliest)} {
-          set earliest $value
+    set inputs 0
+    foreach port [get_pins $slice/*] {
+      if {[get_property $port direction] ne "input"} continue
+      set name [get_property $port name]
+      if {![regexp $include $name] || ($exclude ne "" && [regexp $exclude $name])} continue
+      incr inputs
+      foreach pin [get_pins -of_objects [get_nets [string map {[ \[ ] \]} $slice/$name]]] {
+        set pin_name [get_full_name $pin]
+        if {![string match $slice/*/* $pin_name] || [get_property $pin direction] ne "input"} continue
+        # An input held by case analysis, or not timed, has no finite arrival
+        foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] {
+          if {[string is double -strict $value] && abs($value) < 1e6 && ($earliest eq "" || $value < $earliest)} {
+            set earliest $value
+          }
         }
       }
     }
     if {$earliest eq ""} {
-      error "no band input arrival found in $slice"
+      error "no input arrival found in $slice for '$include' ($inputs pins)"
     }
     set delay [expr {$earliest - $mean}]
     if {$least eq "" || $delay < $least} {
       set least $delay
     }
   }
+  return $least
+}
+if {$scope eq "flat" && $mode eq "func"} {
+  set least [input_min_delay $slices {.} {^(mclk|scan_.*|cfg_one_way|dr_credit)$}]
   record band_input_min_delay [format %.1f $least]
   progress "band inputs arrive at least [format %.1f $least] ps after a slice's mean register arrival"
+  set least [input_min_delay $slices {^dr_credit$} ""]
+  record drain_input_min_delay [format %.1f $least]
+  progress "drain credits arrive at least [format %.1f $least] ps after a slice's mean register arrival"
+}
+if {$scope eq "flat" && $mode eq "shift"} {
+  set least [input_min_delay $slices {^scan_(in.*|en)$} ""]
+  record scan_input_min_delay [format %.1f $least]
+  progress "scan inputs arrive at least [format %.1f $least] ps after a slice's mean register arrival"
 }
 
 # Report paths inside each slice

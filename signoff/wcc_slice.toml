@@ -40,11 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
 
-# Port budgets of the slice, derived from the top's timing in the specification, section Port budgets
+# Port budgets of the slice, derived from the top's timing in the specification, section Budgets
+# across the slice boundary; the band and drain inputs' minimum delays come from the top's
+# earliest launch in the flat timing
 [[timing.port]]
 name = "dr_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [-0.035, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -53,6 +55,12 @@ load_ff = 4
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.571]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [-0.026, 0.571]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -66,7 +74,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.230]
+input_ns = [-0.014, 0.230]
 output_ns = [0.0, 0.230]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

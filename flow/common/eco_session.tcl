@@ -98,6 +98,13 @@ if {$step eq "names"} {
     incr renamed
   }
   say "names: $renamed nets renamed that an instance shared"
+
+  # Let the level clean up its power grid, where it asks for it (ECO_GRID names a script with
+  # the procedure trim_narrow_straps)
+  if {[env_var_exists_and_non_empty ECO_GRID]} {
+    source $::env(ECO_GRID)
+    trim_narrow_straps $block
+  }
   write_db $::env(ECO_OUTPUT)
   exit
 }

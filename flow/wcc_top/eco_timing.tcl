@@ -6,4 +6,5 @@ set ::eco_setup_margin 5
 set ::eco_hold_margin 5
 set ::env(ECO_HOLD_BELOW_MARGIN) 1
 set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] straighten.tcl]
+set ::env(ECO_GRID) [file join [file dirname [info script]] eco_grid.tcl]
 source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
