@@ -559,3 +559,42 @@ flat timing script missed only func FF hold, by 0.1 ps, from the top input ``dr0
 ``u_slice0/u_drain.credit[0]`` (top-route-7: -3.4 ps); func SS setup was +8.2 ps inside the
 slices and +49.5 ps across the boundary. The band inputs reached the slices' port buffers
 17.9 ps before their mean register arrival at FF.
+
+Slice input arrivals by group, and the grid's V7 markers
+---------------------------------------------------------
+
+Two findings on top-route-8 with slice-route-7 set the inputs of the next build (commit
+bcadb89).
+
+**Slice minimum input delays.** ``scripts/flat_timing.sh`` now reads each group of slice
+inputs at the first cells inside the slice that the pin drives, against that slice's mean
+register arrival, and gives the least over the eight slices (run of 2026-12-26, 03:31 to
+03:45, func on top-route-8 with slice-route-7)::
+
+    corner     band    drain     scan
+    SS         39.1    -27.7     -9.6
+    FF         -7.6    -29.0    -19.4
+
+The 17.9 ps above came from the former reading, which picked the band inputs by the name of
+the net at a port buffer: most inputs reach their port buffer through a hold buffer, whose
+net has another name, so the scan and drain inputs were counted in. ``dr_credit`` arrives
+earliest because the top's ``drK_credit`` budget counts from the mean clock arrival over both
+levels' registers, and the slices' registers are clocked later than that mean; this is the
+path that misses flat hold by 0.1 ps, which the top alone, on the slice's fast view, reads
+at +11.9 ps (an ``sta`` session on sign-off's FF parasitics of top-route-8). The slice's
+constraints now give the band inputs -14 ps, ``dr_credit`` -35 ps and ``scan_in`` -26 ps,
+each the least figure less 6 ps, and ``signoff/wcc_slice.toml`` states the same ceilings
+(its early run on slice-route-7's placement passes the constraint groups with them).
+
+**V7.M7.EN.1 at the core's ends.** pdngen repairs "channels": where an M6 strap runs on past
+the last M7 strap that could take it up, it adds M7 straps in the gap. Between the edge
+slices' grid halo and the core's east and west edges the gap is about 0.3 um, so the straps
+there are 32 nm wide, from the clock channel's M6 pair (y = 1.78 um) to the band's lowest
+pair (y = 142.47 um); a V7 array to the M8 strap above lands at each strap end with 4 to 8 nm
+of M7 beyond its last cut: the two markers of top-route-7. The same grid script on
+top-route-8's tap-cell database reproduces three such straps in seconds; a halo of 1.2 um on
+the edge slices removes them and leaves pdngen unable to repair the channel (PDN-0179). The
+M6 straps they serve are fed by the regular M7 straps along their length, so the top's eco
+stage now takes out every M7 strap narrower than the grid's narrowest (0.288 um) and the via
+arrays on it (``flow/wcc_top/eco_grid.tcl``): on top-route-8's final database, 3 straps and
+152 via arrays, and nothing on a second pass.
