@@ -598,3 +598,38 @@ M6 straps they serve are fed by the regular M7 straps along their length, so the
 stage now takes out every M7 strap narrower than the grid's narrowest (0.288 um) and the via
 arrays on it (``flow/wcc_top/eco_grid.tcl``): on top-route-8's final database, 3 straps and
 152 via arrays, and nothing on a second pass.
+
+top-route-9: the eco stage with the grid clean-up
+-------------------------------------------------
+
+top-route-9 is top-route-8's routed database (``5_route_routed.odb``) through the eco stage
+at commit bcadb89, whose last session now also takes out the narrow channel straps. It ran in
+this build folder at the pinned 8 threads (``make top-final``, 03:35 to 05:00) and repeated
+top-route-8's stage exactly: the same 8 hold buffers, the same full detailed route to zero
+violations (4,450 s), and the same slack table; then::
+
+    eco_grid: 3 narrow M7 straps and 152 via arrays on them taken out
+
+Its whole sign-off ran twice (``signoff run signoff/wcc_top.toml``, -j 6, then -j 4 once the
+top's DRC row had left ``signoff/pending``). The second run::
+
+    PASS  drc          3 of 3 items passed, 5381 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail wcc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       39 of 40 items passed, 0 s
+            fail power_mw: 18.211, recorded as 629.95 (within 12.6)
+    SIGNOFF FAIL wcc_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC is clean (the deck's 312 windows), and setup (+10.1 ps), hold (+4.75 ps), clock slew
+(30.6 ps at TT), pin slew, LVS, routing, the bench, gate-level simulation and the rest pass.
+The levels check fails because the slice's sign-off in this build folder was made with the
+slice's former constraints, and the committed ones (minimum input delays from the top's
+earliest launch) are no longer those it judged; top-route-9 was built on slice-route-7, so it
+cannot be signed off with the committed constraints. Without the slice's own run the top's
+power is its own 18.2 mW alone, hence the record miss, and the IR drop that this run reports
+(1.31%) leaves out the slices' current, so it is not a figure of this layout. The first run
+had, besides, found an early slice run ( ``--early``) under ``build/signoff`` and failed
+levels on it; that folder was removed before the second.
+
+.. image:: pictures/wcc_top_route9.png
+   :width: 800
