@@ -628,7 +628,7 @@ earliest launch) are no longer those it judged; top-route-9 was built on slice-r
 cannot be signed off with the committed constraints. Without the slice's own run the top's
 power is its own 18.2 mW alone, hence the record miss, and the IR drop that this run reports
 (1.31%) leaves out the slices' current, so it is not a figure of this layout. The first run
-had, besides, found an early slice run ( ``--early``) under ``build/signoff`` and failed
+had, besides, found an early slice run (``--early``) under ``build/signoff`` and failed
 levels on it; that folder was removed before the second.
 
 .. image:: pictures/wcc_top_route9.png
