@@ -279,3 +279,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - not run
      - (see record)
      - `top routing <top_route.rst>`_
+   * - top-route-9
+     - wcc_top
+     - GDS (top-route-8's routed database through the eco stage that also takes out the grid's 32 nm channel straps); whole sign-off: DRC clean, SIGNOFF FAIL on levels alone (the slice's sign-off predates the slice's new constraints)
+     - +10.1
+     - 0
+     - +4.75
+     - 0
+     - 0
+     - 5,174.6
+     - `top routing <top_route.rst>`_
+   * - slice-route-8 (clean clone)
+     - wcc_slice
+     - GDS from an empty build, with the minimum input delays from the top's earliest launch; whole sign-off, SIGNOFF PASS
+     - +13.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 4,004.4
+     - `make signoff <make_signoff.rst>`_ (fourth run)
