@@ -181,3 +181,94 @@ after the layouts took 59 minutes. Summary::
   its mean register arrival at FF.
 - Both scan shift simulations, the four-state check, the Vt census (no SLVT) and the hold
   buffer count passed.
+
+Fourth run, from a clean clone
+------------------------------
+
+``make signoff`` started at 03:45 at commit ``bcadb89`` in a fresh clone of the repository
+(``/work/clean/main``), whose ``build/`` was a link to an empty folder. That commit carries
+the slice's minimum input delays from the top's earliest launch and the eco stage's grid
+clean-up (runs/top_route.rst). The layout steps ran as the script has them::
+
+    platform                 pass      1 s
+    slice-layout             pass   4153 s
+    slice-views              pass     89 s
+    top-layout               pass   12740 s
+
+At 05:47, while the top's detailed route ran, the script itself (``scripts/signoff_all.sh``
+and its ``make``) was stopped, and its top layout step went on alone to its end. The script
+signs the slice off after the top's layout and the top after the slice, each on 8 cores, and
+would have ended after this session; instead the same sign-off commands were run by hand in
+the same clone: the slice's as soon as its layout was done (``signoff run --record
+signoff/wcc_slice.toml -j 3 --out build/signoff/wcc_slice``, 05:47 to 06:27), and the top's
+with 11 cores once its layout was done, beside the script's other steps with the same
+commands and fewer sessions (clock latency and flat timing with 2 sessions each). Before the
+top's sign-off the clone took commit ``a5318e4``, which only removes the top's DRC row from
+``signoff/pending``, and a copy of the locked limits was put beside it, as CI has it, so that
+the lock check could run. So this is the whole of ``make signoff``'s work on a clean clone,
+but not one uninterrupted ``make signoff``.
+
+The top layout (top-route-10) took 12,740 s on 8 threads: synthesis to global route in 20
+minutes, detailed route 5,459 s, the eco stage 5,583 s (2 hold buffers for func and 1 for
+shift, then the whole block routed again in detail to zero violations; it took out 2 narrow
+channel straps and 101 via arrays) and the final stage 444 s. The eco stage's table::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  5.3 (0.0)              6.8 (0.0)              25.5 (0.0)             26.0 (0.0)
+    eco: func   fast  258.2 (0.0)            259.5 (0.0)            4.0 (0.0)              4.3 (0.0)
+    eco: shift  slow  976.4 (0.0)            976.6 (0.0)            34.8 (0.0)             34.4 (0.0)
+    eco: shift  fast  1058.0 (0.0)           1058.1 (0.0)           -0.5 (-0.5)            10.3 (0.0)
+
+The other steps (``build/signoff-all/summary-rest.txt`` and the slice's run)::
+
+    signoff-slice            pass   (by hand, -j 3, 05:47 to 06:27)
+    signoff-top              pass   (by hand, -j 11, 08:28 to 09:00)
+    vt-census-wcc_slice-1_2_yosys pass      0 s
+    vt-census-wcc_slice-6_final pass      2 s
+    vt-census-wcc_top-1_2_yosys pass      0 s
+    vt-census-wcc_top-6_final pass      4 s
+    trunk-layers             FAIL      1 s
+    hold-buffers             pass      6 s
+    scan-shift-slice         pass     76 s
+    scan-shift-top           pass    207 s
+    clock-latency            FAIL    223 s
+    flat-timing              pass    709 s
+    xcheck                   pass      7 s
+
+- ``wcc_slice`` (slice-route-8): SIGNOFF PASS, 27 checks passed; setup +13.4 ps at SS, hold
+  +1.6 ps at FF. The lock check was not applicable there, since the clone had no copy of the
+  locked limits beside it yet.
+- ``wcc_top`` (top-route-10): SIGNOFF PASS, 29 checks passed, with DRC clean in the deck's
+  312 windows (no V7.M7.EN.1 marker), levels passing on slice-route-8's run, and the lock
+  judged against a copy of the locked limits. Setup +6.8 ps at SS, hold +4.3 ps at FF, clock
+  slew 57.4 ps at TT, static IR drop 1.63% on VDD and on VSS at the bumps (estimate), power
+  630.2 mW at SS on the workload (estimate)::
+
+      SIGNOFF PASS wcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+- Flat timing passes in both modes at SS and FF: func SS setup +6.8 ps, func FF hold +4.3 ps,
+  across the boundary +95.6 ps (setup, SS) and +19.6 ps (hold, FF; -0.1 ps on top-route-8 with
+  slice-route-7, from ``dr0_credit``), and hold inside the slices equal flat and alone. The
+  slice inputs' earliest arrivals after the slices' mean register arrival stay above the new
+  minimum input delays::
+
+      corner     band    drain     scan
+      SS         44.4    -26.8    -13.1
+      FF         -1.7    -27.5    -19.9
+
+- Clock latency fails as before: 631.9 ps of insertion delay and 122.0 ps of skew at SS, from
+  ``u_slice6``'s data macro (509.9 ps) to ``u_tap3``'s registers.
+- Trunk layers fails on 5 band feeder nets (4.8 to 20.2 um below M6).
+- Hold buffers (``scripts/hold_buffers.py``, final databases): slice 2,768 of 27,346 cells
+  (1,140 on input ports, 824 on scan, 804 functional; slice-route-7: 2,294, with 912 on input
+  ports), the larger count on the input ports following from the new minimum input delays;
+  top 6,399 of 39,046 cells (2,165 input ports, 1,367 scan, 2,867 functional).
+- Scan shift passes on both final netlists, and the Vt census finds no SLVT cell.
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote in the clone, and is committed
+as those runs left it.
+
+.. image:: pictures/wcc_slice_route8.png
+   :width: 300
+
+.. image:: pictures/wcc_top_route10.png
+   :width: 800

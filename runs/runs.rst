@@ -299,3 +299,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 4,004.4
      - `make signoff <make_signoff.rst>`_ (fourth run)
+   * - top-route-10 (clean clone)
+     - wcc_top
+     - GDS from an empty build on slice-route-8, the eco stage with the grid clean-up; whole sign-off, SIGNOFF PASS
+     - +6.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,225.0
+     - `make signoff <make_signoff.rst>`_ (fourth run)

@@ -22,18 +22,18 @@ wcc_slice,bench_writes_in_100_cycles_after_flush,93
 wcc_slice,bench_writes_per_kcycle,2000
 wcc_slice,bench_writes_per_kcycle_window_end_ns,1405
 wcc_slice,bench_writes_per_kcycle_window_start_ns,263
-wcc_slice,cell_area_um2,3970.75
+wcc_slice,cell_area_um2,4004.38
 wcc_slice,core_area_um2,11908.2
 wcc_slice,die_area_um2,12394
 wcc_slice,excepted_endpoints,0
 wcc_slice,exceptions,2
-wcc_slice,hold_slack_ns,0.00285
+wcc_slice,hold_slack_ns,0.001643
 wcc_slice,period_ns,1.142
-wcc_slice,power_mw,76.4673
-wcc_slice,setup_slack_ns,0.008199
+wcc_slice,power_mw,76.4802
+wcc_slice,setup_slack_ns,0.013415
 wcc_slice,synth_cells,22944
 wcc_slice,timed_endpoints,25362
-wcc_slice,wire_length_um,229523
+wcc_slice,wire_length_um,229805
 wcc_top,bench_cycles,2059
 wcc_top,bench_empty_flush_ack_cycles,10
 wcc_top,bench_evict_writes_per_kcycle,400
@@ -59,16 +59,16 @@ wcc_top,bench_writes_in_100_cycles_after_flush,93
 wcc_top,bench_writes_per_kcycle,2000
 wcc_top,bench_writes_per_kcycle_window_end_ns,1405
 wcc_top,bench_writes_per_kcycle_window_start_ns,263
-wcc_top,cell_area_um2,5174.37
+wcc_top,cell_area_um2,5225.05
 wcc_top,core_area_um2,147500
 wcc_top,die_area_um2,148581
-wcc_top,excepted_endpoints,556
+wcc_top,excepted_endpoints,558
 wcc_top,exceptions,38
-wcc_top,hold_slack_ns,-0.00148
+wcc_top,hold_slack_ns,0.004258
 wcc_top,max_delays_ns,3.642
 wcc_top,period_ns,1.142
-wcc_top,power_mw,629.954
-wcc_top,setup_slack_ns,0.009665
+wcc_top,power_mw,630.179
+wcc_top,setup_slack_ns,0.006833
 wcc_top,synth_cells,19014
-wcc_top,timed_endpoints,36168
-wcc_top,wire_length_um,765670
+wcc_top,timed_endpoints,36169
+wcc_top,wire_length_um,768143

@@ -93,28 +93,25 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 
 ## What is open
 
-- The top does not sign off. In top-route-4 setup misses by 142.5 ps on the reset's paths from
-  the west end to the taps: the 80 ps transition limit at the slice pins made the top's repair
-  add about 3,600 buffers in the band, global routing needed 40% more tracks, and the long
-  paths through the band got slower. The same crowding gives the band three pins over the
-  320 ps slew limit and a clock leaf with 84 ps of clock slew against 60.
-- Hold at the top misses by 16.5 ps in func and 20.2 ps in shift at FF. The eco stage, which
-  repairs both modes on the routed database and took slice-route-5's misses to +2.9 ps, was not
-  run on top-route-4 for lack of time; it re-routes the whole level (about an hour).
-- The clock insertion delay (657 ps against 595) and skew (101.3 ps against 100) across both
-  levels still miss with the second clock structure. Part of the trunk still routes below M6
-  (the trunk layer check fails), and the band's registers end after the slices'.
-- The trunk's double-width rule breaks the deck's rule that a width may not be an even multiple
-  of the layer's minimum (59 markers on M6 and M7 at its jogs), so top-route-4 fails DRC.
-- The top's IR drop on VSS is 2.14% against 2% at the band's lowest row, whose rail is fed
-  along the rail only; VDD is 1.63%.
-- In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
-  clock edge through the gate with its enable held), so it relies on the func repair there.
+- The clock insertion delay and skew across both levels miss after three clock structures:
+  631.9 ps and 122.0 ps at SS on top-route-10 with slice-route-8 against 595 and 100 ps (best
+  skew 101.3 ps with the second structure). The skew runs from the slices' earliest macro to
+  the taps' gated registers; the insertion delay is the slices' own, trunk and slice tree
+  (runs/clock_structure.rst).
+- Five band feeder nets of the clock structure route partly below M6 after the eco stage's full
+  detailed route (4.8 to 20.2 um against 4 um), so the trunk layer check fails; why the router
+  takes them down has not been read.
+- One uninterrupted `make signoff` of this flow from a clean clone has not been run: the fourth
+  run did the same work with its sign-off steps started by hand (runs/make_signoff.rst).
+- Release 1.0 (`signoff run --release` at both levels on the clean rebuild, release notes) is
+  not yet made.
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
 - The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
+- In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
+  clock edge through the gate with its enable held), so it relies on the func repair there.
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
   specification's estimates, because synthesis settings alone move the count by half. This
   README compares the counts with the estimates.
