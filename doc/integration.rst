@@ -11,14 +11,19 @@ connect, supply, time and test the block, and to rebuild it. What the ports do
 is given in the interface document, and how the figures below were planned is
 given in the specification.
 
-A measured figure below names the run that made it. The latest layouts are
-slice-route-7 and top-route-7, recorded in the run records Top routing and
+A measured figure below names the run that made it. Most figures below come
+from slice-route-7 and top-route-7, recorded in the run records Top routing and
 make signoff (third run). A planned figure is marked as the specification's.
-The slice signs off (slice-route-7 gives SIGNOFF PASS). The top does not yet
-sign off: top-route-7 misses hold at FF by 1.48 ps on two scan links and has
-two DRC markers at the core's east edge; its setup, slew, clock slew and IR
-drop pass. The mclk insertion delay and skew across both levels are over
-their limits (section Clocks).
+The latest layouts are slice-route-8 and top-route-10, built from a clean
+clone (make signoff, fourth run): both give SIGNOFF PASS, and flat timing
+passes. They differ from the former pair in the slice's minimum input delays,
+which now come from the top's earliest launch (specification, section Budgets
+across the slice boundary; slice hold buffers on the input ports rose from 912
+to 1,140), and in the top's grid, whose 32 nm channel straps at the core's ends
+are taken out. Their clock figures are 631.9 ps of insertion delay and 122.0 ps
+of skew at SS; the sections below have not yet been brought to them. The mclk
+insertion delay and skew across both levels are over their limits (section
+Clocks).
 
 
 Views
