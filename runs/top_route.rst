@@ -633,3 +633,28 @@ levels on it; that folder was removed before the second.
 
 .. image:: pictures/wcc_top_route9.png
    :width: 800
+
+Cause of the band feeders below M6 (top-route-10)
+-------------------------------------------------
+
+``scripts/trunk_layers.py`` was run on a DEF written from top-route-10's routed database
+before the eco stage (``5_route_routed.odb``, in the clean clone's build folder), and it fails
+the same five band feeders (10.5 to 20.2 um below M6) as on the final DEF. So the route
+stage's detailed route, not the eco stage's full route, takes them below M6.
+
+Their global routes are right: ``clock_band_west2_feed42_out`` has guides on M6 and M7 only,
+besides its two pin stacks, with one vertical M7 guide in the gcell column x = 514.71 to
+515.28 um from the feeder at y = 141.2 um up to 165.9 um. The detailed route of that net runs
+the column on M5 for 3.7, 6.7 and 5.6 um and on M7 only between them. The reason is the
+feeders' placement: ``flow/wcc_top/cts_trunk.tcl`` puts every feeder of one band arm at the
+arm buffer's x, in two alternating rows, so that their nets all rise from one spot. Over the
+channel between slices 4 and 5, seven feeders of the arm ``clock_band_west2`` and three of
+``clock_band_east2`` start within x = 512.1 to 517.3 um at y = 141.6 um, and the guides of at
+least four of them (feed37, 38, 42 and 43) share the M7 column above. Under the trunk's rule
+an M7 wire is 0.096 um wide with 0.064 um of space, a 0.16 um pitch, so the 0.57 um column
+takes three; the router moves the rest onto M5 in pieces. No VDD or VSS strap lies in that
+column (the nearest M7 straps are at x = 511.5 and 520.8 um).
+
+The change that follows, not yet built: spread each arm's feeders in x by at least one gcell
+a feeder, so that each vertical run has a column of its own. It moves the clock tree stage
+and everything after it, about three and a half hours of the top on 8 threads.
