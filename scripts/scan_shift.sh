@@ -124,9 +124,15 @@ sources=("$netlist")
 if [[ -n $slice_netlist ]]; then
   sources=(--hierarchical tb/scan/wcc_top.vlt "$netlist" "$slice_netlist")
 fi
+# Build in an empty folder, and stop a build that runs away
+# Verilator 5.046 with --hierarchical, run again in a folder that holds a former build, made
+# each of its two hierarchical makefiles call the other without end: about 4,500 processes
+# within 20 minutes, until the machine ran out of memory. The time-out ends such a build with
+# its whole process group.
 echo "scan: building the simulation with Verilator (log ${out#"$root"/}/build.log)"
+rm -rf "$out/obj"
 start=$(date +%s)
-verilator --binary --timing -j 2 --threads 1 --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift \
+timeout 1800 verilator --binary --timing -j 2 --threads 1 --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
   -I"$out" tb/scan/scan_shift_tb.sv tb/scan/scan_clock_gate.sv rtl/models/fakeregfile_128x64.sv \
   rtl/models/fakeregfile_64x64.sv "$out/cells.v" "${sources[@]}" > "$out/build.log" 2>&1 \
