@@ -272,3 +272,88 @@ as those runs left it.
 
 .. image:: pictures/wcc_top_route10.png
    :width: 800
+
+Fifth run, on the clean clone's layouts
+---------------------------------------
+
+``make signoff`` ran again from 09:21 in the same clone (``/work/clean/main``, build folder
+of the fourth run) at commit ``02af3ce``, which changes no input of a flow stage since
+``a5318e4``. Every layout stage was found up to date by content and reused, so slice-route-8
+and top-route-10 were signed off again as they stand::
+
+    platform                 pass      1 s
+    slice-layout             pass      1 s
+    slice-views              pass     62 s
+    top-layout               pass      8 s
+    vt-census-wcc_slice-1_2_yosys pass      0 s
+    vt-census-wcc_slice-6_final pass      2 s
+    vt-census-wcc_top-1_2_yosys pass      0 s
+    vt-census-wcc_top-6_final pass      3 s
+    trunk-layers             FAIL      1 s
+    hold-buffers             pass      4 s
+    signoff-slice            pass    558 s
+    signoff-top              pass   2294 s
+    xcheck                   pass      5 s
+    scan-shift-slice         pass      7 s
+    clock-latency            FAIL    175 s
+    flat-timing              pass    369 s
+    scan-shift-top           FAIL   1543 s
+
+- ``wcc_slice``: SIGNOFF PASS, 28 checks (the lock check now judged against the copy of the
+  locked limits beside the clone); ``wcc_top``: SIGNOFF PASS, 29 checks. ``--record`` left
+  ``runs/signoff.csv`` byte for byte as the fourth run wrote it.
+- Clock latency (631.9 ps, 122.0 ps), flat timing and the trunk layer check gave the fourth
+  run's figures.
+- The top's scan shift failed on the script, not on the design. Its folder held the fourth
+  run's Verilator build, and Verilator 5.046 with ``--hierarchical``, run again over it, had its
+  two hierarchical makefiles (``Vscan_shift_tb__hierMkArgs.f`` and
+  ``Vwcc_slice__hierMkArgs.f``) call each other without end: about 4,500 processes after
+  20 minutes, until the machine ran out of memory. The kernel then ended a detailed route that
+  ran beside it in another build folder, twice. The build's processes were ended by hand, and
+  the step failed. The slice's scan shift, which is not hierarchical, rebuilt in its old folder
+  in 7 s and passed.
+- ``scripts/scan_shift.sh`` now empties its Verilator folder before each build and ends a
+  build after 30 minutes with its whole process group (commit ``2142c9e``). Run by hand in
+  the same folder after that change, the top's scan shift built and passed in 3 min 21 s::
+
+      scan: wcc_top passed
+
+Sixth run, uninterrupted
+------------------------
+
+``make signoff`` ran from 10:39 to 11:42 in the same clone at commit ``2142c9e`` (the scan
+shift fix), with nothing started or stopped by hand. Every layout stage was again reused by
+content, so this is one uninterrupted ``make signoff`` over slice-route-8 and top-route-10,
+whose layouts the fourth run built from an empty ``build/``::
+
+    platform                 pass      1 s
+    slice-layout             pass      1 s
+    slice-views              pass     61 s
+    top-layout               pass      7 s
+    vt-census-wcc_slice-1_2_yosys pass      1 s
+    vt-census-wcc_slice-6_final pass      1 s
+    vt-census-wcc_top-1_2_yosys pass      1 s
+    vt-census-wcc_top-6_final pass      4 s
+    trunk-layers             FAIL      0 s  build/signoff-all/trunk-layers.log
+    hold-buffers             pass      3 s
+    signoff-slice            pass    623 s
+    signoff-top              pass   2389 s
+    xcheck                   pass      5 s
+    scan-shift-slice         pass     90 s
+    clock-latency            FAIL    195 s  build/signoff-all/clock-latency.log
+    scan-shift-top           pass    240 s
+    flat-timing              pass    392 s
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures equal the fourth run's: slice setup +13.4 ps (func SS), hold +1.6 ps (func FF),
+clock slew 55.4 ps, IR drop 0.49% (VDD), power 76.5 mW; top setup +6.8 ps, hold +4.3 ps,
+clock slew 57.4 ps, IR drop 1.63% (10.28 mV at the worst point), power 630.2 mW, DRC clean. Flat timing passes with the fourth run's figures; clock latency
+fails with 631.9 ps and 122.0 ps, and the trunk layer check with the same five band feeders.
+Both scan shifts pass. ``runs/signoff.csv`` was left unchanged by ``--record``.
+
+``make views`` then ran in the same clone (75 s; it rewrote the slice views, found every stage
+up to date and collected 16 files in ``build/handoff/``), and left
+``runs/handoff_manifest.txt`` unchanged: the views rebuilt from the committed flow carry the
+same checksums as those of the fourth run.
