@@ -309,3 +309,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,225.0
      - `make signoff <make_signoff.rst>`_ (fourth run)
+   * - top-route-11 (trial)
+     - wcc_top
+     - detailed route on slice-route-8, with the band feeders spread in x (not on the main line); slack not read after routing; trunk layer check 2 failures (5 in top-route-10)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - `top routing <top_route.rst>`_

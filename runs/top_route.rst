@@ -658,3 +658,36 @@ column (the nearest M7 straps are at x = 511.5 and 520.8 um).
 The change that follows, not yet built: spread each arm's feeders in x by at least one gcell
 a feeder, so that each vertical run has a column of its own. It moves the clock tree stage
 and everything after it, about three and a half hours of the top on 8 threads.
+
+top-route-11: band feeders spread in x (to detailed route only)
+----------------------------------------------------------------
+
+A trial of the change above, on a copy of the clean clone's build folder (slice-route-8's
+views, top-route-10's stages up to placement reused by content) at commit ``f622c31``, which
+is not on the main line: ``flow/wcc_top/cts_trunk.tcl`` stands an arm's feeders 12 sites
+(0.648 um) apart, away from the channel, in place of one x. Top stages at 8 threads.
+
+- Clock tree stage (134 s): 45 feeders; over the channel between slices 4 and 5 the
+  feeders of ``clock_band_west2`` now stand at x = 507.8 to 514.3 um and those of
+  ``clock_band_east2`` at 515.5 to 516.8 um. The balance step ended 9.8 ps off (9.3 ps in
+  top-route-10), and the stage's report gave setup +21.6 ps and hold +26.7 ps at SS, hold
+  +11.9 ps at FF (top-route-10: +21.0, +29.5, +11.9).
+- Global route (428 s): no overflow. The long M7 guides of the feeders share a gcell column
+  two at most, where top-route-10 had columns with three and four.
+- Detailed route (4,434 s; two earlier starts were ended by the kernel when a scan shift
+  build in another folder ran out of memory, runs/make_signoff.rst, fifth run): 0 violations.
+  ``scripts/trunk_layers.py`` on a DEF of its routed database::
+
+      trunk layers: FAIL, clock_band_west2_feed40_out has 12.1 um below M6, 4 um allowed for 2 pins
+      trunk layers: FAIL, clock_band_west2_feed42_out has 5.9 um below M6, 4 um allowed for 2 pins
+      trunk layers: 73 nets checked, 2 failures
+
+  Five failures became two, and neither is in a feeder's vertical run any more: both
+  feeders rise on M7 in columns of their own, and the pieces below M6 are jogs of 0.3 to
+  3.8 um on M4 and M5 along their horizontal M6 runs across the band's north part
+  (``feed40`` at y = 175 um between x = 411 and 429 um, ``feed42`` at y = 165 um between
+  x = 465 and 485 um). What the router steps round there has not been read.
+
+The trial was not carried on through the eco stage and sign-off, because that takes about
+two and a half hours more and the release is made on top-route-10. The flow on the main line
+still places the feeders at one x.
