@@ -936,9 +936,11 @@ the structure held in place (top-route-7), the band's registers came to
 569.5 to 632.1 ps on the routed layout, 632.1 ps and 115.3 ps in all, and
 after the eco stage's full detailed route, which took two trunk nets partly
 onto M4, to 651.5 ps and 116.7 ps on the final layout (clock latency script,
-``make signoff``). After three structures both caps are missed. The best
-insertion delay is top-route-7's, the best skew the second structure's
-(101.3 ps).
+``make signoff``). The release layouts, top-route-10 with slice-route-8,
+whose eco stage left the trunk and half nets on M6, read 631.9 ps and
+122.0 ps on the final layout (clock latency script, ``make signoff``, sixth
+run). After three structures both caps are missed. The best insertion delay
+is top-route-10's, the best skew the second structure's (101.3 ps).
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds
@@ -1079,6 +1081,11 @@ the mean clock arrival over the registers of both levels, and the slices'
 registers are clocked later than that mean; that is why it arrives earliest.
 With a minimum of zero, that path missed hold by 0.1 ps in the flat timing of
 top-route-8 while the top alone, on the slice's fast view, gave it +11.9 ps.
+On the release layouts, top-route-10 with slice-route-8, which were built
+with these minimums, the least arrivals were +44.4 and -1.7 ps (band),
+-26.8 and -27.5 ps (``dr_credit``) and -13.1 and -19.9 ps (``scan_in``) at SS
+and FF, each above its minimum, and flat hold across the boundary was
++19.6 ps at FF (flat timing, ``make signoff``, sixth run).
 
 .. list-table::
    :header-rows: 1
@@ -1425,6 +1432,15 @@ project's own checks on the final layouts:
    * - SLVT census of every netlist
      - ``scripts/vt_census.py``
      - any SLVT instance
+   * - layers of the ``mclk`` trunk, branches, band arms and feeders on the
+       routed top
+     - ``scripts/trunk_layers.py``
+     - a net of the structure runs more than 2 um a pin below M6, or lacks
+       the trunk's non-default rule
+   * - hold buffers by class (input ports, scan, functional), after the tree
+       and on the final layout of both levels
+     - ``scripts/hold_buffers.py``
+     - a database cannot be read; it reports counts and judges none
 
 RTL freeze
 ----------
