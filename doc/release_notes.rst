@@ -1,0 +1,194 @@
+======================
+WCC release notes, 1.0
+======================
+
+Release 1.0 of the write-combining cache hands over the hard block
+``wcc_top`` (817.68 x 181.71 um), with its eight copies of the hard slice
+``wcc_slice`` (91.26 x 135.81 um), built in ASAP7 with RVT and LVT cells only
+at 875 MHz. The figures below come from the layouts slice-route-8 and
+top-route-10. The committed flow built them from a clean clone with an empty
+``build/`` at commit ``bcadb89`` (run record make signoff, fourth run); an
+uninterrupted ``make signoff`` signed them off again at ``2142c9e`` (sixth
+run), and ``signoff``'s release runs judged them at ``90dd0a3``. No input of a
+flow stage changed between these commits, so the flow at any of them rebuilds
+the same layouts.
+
+**The block is not signed off.** Both levels give SIGNOFF PASS in
+``signoff``'s full runs and in its release runs (run record Release 1.0
+sign-off runs), but the specification's mclk insertion delay and skew across
+both levels are missed, and the project's trunk layer check fails on five band
+feeder nets of the clock structure.
+
+
+Sign-off verdicts
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+   * - ``signoff run signoff/wcc_slice.toml`` (``make signoff``, sixth run)
+     - ``wcc_slice``, slice-route-8
+     - SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``signoff run signoff/wcc_top.toml`` (``make signoff``, sixth run)
+     - ``wcc_top``, top-route-10
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults, record
+   * - ``signoff run signoff/wcc_slice.toml --release``
+     - ``wcc_slice``, slice-route-8
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``signoff run signoff/wcc_top.toml --release``
+     - ``wcc_top``, top-route-10
+     - SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+The project's own checks in the same ``make signoff`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing of both levels, both modes at SS and FF
+     - pass: setup +6.8 ps at SS, hold +4.3 ps at FF, +19.6 ps hold across
+       the boundary
+   * - scan shift through all 36 chains of both final netlists
+     - pass
+   * - four-state simulation of the RTL
+     - pass
+   * - SLVT census of the synthesized and final netlists of both levels
+     - pass, no SLVT instance
+   * - hold buffer count
+     - slice 2,768 of 27,346 cells, top 6,399 of 39,046 cells
+   * - mclk insertion delay and skew across both levels
+     - **fail**: 631.9 ps and 122.0 ps at SS against 595 ps and 100 ps
+   * - trunk layer check
+     - **fail**: five band feeder nets 4.8 to 20.2 um below M6, against
+       4 um
+
+
+Targets and results
+===================
+
+Figures marked *estimate* rest on the SRAM macros' typical-only timing views,
+which every corner uses with a 10% derate, and on the macros' fixed power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+     - Run
+   * - mclk setup, slice
+     - 1,142 ps at SS, 34 ps uncertainty, 5% OCV
+     - +13.4 ps in both modes
+     - slice-route-8
+   * - hold at FF, slice
+     - 8 ps uncertainty
+     - +1.6 ps in both modes; 2,768 hold buffers
+     - slice-route-8
+   * - mclk setup and hold, top
+     - as above
+     - setup +6.8 ps at SS, hold +4.3 ps at FF, in both modes; 6,399 hold
+       buffers
+     - top-route-10
+   * - clock slew at TT
+     - 60 ps
+     - 55.4 ps (slice), 57.4 ps (top)
+     - slice-route-8, top-route-10
+   * - flat timing across both levels
+     - met in both modes at SS and FF
+     - met: setup +6.8 ps at SS, hold +4.3 ps at FF, across the boundary
+       +95.6 ps (setup, SS) and +19.6 ps (hold, FF)
+     - top-route-10 with slice-route-8
+   * - mclk insertion delay across both levels
+     - at most 595 ps at SS
+     - 631.9 ps, **missed**
+     - top-route-10 with slice-route-8
+   * - mclk skew across both levels
+     - at most 100 ps at SS
+     - 122.0 ps, **missed**
+     - top-route-10 with slice-route-8
+   * - static IR drop, slice
+     - 1% a rail
+     - 0.49% on VDD, 0.45% on VSS (estimate)
+     - slice-route-8
+   * - static IR drop, top, fed at the bumps
+     - 2% a rail, 3% with the slice's
+     - 1.63% on each rail (estimate); 2.12% with the slice's at most
+     - top-route-10
+   * - power at SS on the workload
+     -
+     - 76.5 mW a slice, 630.2 mW for the block (estimate)
+     - slice-route-8, top-route-10
+   * - SLVT instances
+     - none
+     - none in the synthesized and final netlists of both levels
+     - slice-route-8, top-route-10
+   * - DRC, LVS, antenna
+     - clean
+     - clean at both levels
+     - slice-route-8, top-route-10
+   * - write throughput
+     - 2,000 writes per 1,000 cycles to different slices, 1,000 to one slice
+     - 2,000 and 1,000
+     - bench, ``+test=workload``, ``+test=slice_workload``
+   * - scan
+     - every chain shifts
+     - all 36 chains pass on the final netlists
+     - top-route-10 with slice-route-8
+
+
+What the release contains
+=========================
+
+The repository rebuilds every result: ``make signoff`` builds
+both levels to GDS from the committed RTL, constraints and flow, and signs
+them off. ``make views`` collects the hand-off views in ``build/handoff/``:
+the slice's abstract LEF and GDS, its Liberty views at SS, TT and FF (each
+corner written in a session of its own), both levels' GDS, final netlists,
+SPEF and SDC per mode. None of them is committed; ``runs/handoff_manifest.txt``
+lists their names, sizes and checksums as the clean rebuild wrote them.
+``make reports`` writes the timing and IR-drop reports per level, mode and
+corner in ``build/handoff/reports/``, with excerpts in
+``runs/wcc_slice_reports.rst`` and ``runs/wcc_top_reports.rst``, and the Vt
+census in ``runs/vt_census.rst``. The integration notes give the outlines,
+pins, clock arrival, port budgets, supplies, resets, crossings and scan set-up.
+
+
+Open items and known limits
+===========================
+
+The clock, trunk layer and mutant items are listed with their figures in
+``signoff/pending``; the eviction rate is a finding of the design review.
+
+* The mclk insertion delay (631.9 ps against 595 ps) and skew (122.0 ps
+  against 100 ps) across both levels, missed after three clock structures.
+  The skew runs from the slices' earliest macro to the taps' gated
+  registers in the band, which are delayed to the slices' arrival, so both
+  figures follow from the trunk's and the slice tree's delay. A chip that clocks the stream-out unit and the channel
+  controllers must balance them to the block's registers (integration notes,
+  section Clocks).
+* The trunk layer check fails on five band feeder nets of the clock structure,
+  which run 4.8 to 20.2 um below M6. The feeders of one band arm stand at one
+  x, so their M7 runs share a global-route column that holds three wires
+  under the trunk's rule. A trial that spreads
+  them in x, which is not in the released flow, left two nets with jogs
+  along their M6 runs in the band (run record Top routing, top-route-11).
+* Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per
+  1,000 cycles); the stated one write per cycle holds for writes that do not
+  evict.
+* Five mutant survivors, none visible at the ports, with formal proofs of
+  equivalence at the ports, one of them for resets of the specified minimum
+  length only.
+* The SRAM macros are the kit's ``fakeregfile_128x64`` and
+  ``fakeregfile_64x64``: typical timing only, fixed power and an empty layout,
+  so paths through them, the IR drop and the power are estimates.
+* In shift mode the eco stage cannot time the registers behind clock gates
+  and relies on the functional repair there; sign-off times shift at SS and
+  FF and passes.

@@ -12,14 +12,15 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed top (top-route-10): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route10.png)
 
-**Status: not signed off.** Both levels give SIGNOFF PASS on a clean rebuild, but two targets of the specification, the clock insertion delay and skew, are missed, and release 1.0 is not made. From a clean clone at commit `bcadb89` (with `a5318e4`, which only removes the top's DRC row from the pending list, taken before the top's sign-off), the work of `make signoff` built slice-route-8 and top-route-10 from an empty `build/` and gave SIGNOFF PASS at `wcc_slice` (27 checks) and at `wcc_top` (29 checks, DRC clean). Flat timing across both levels, scan shift, the Vt census and the four-state check pass on that build. Missed and open: the mclk insertion delay and skew across both levels (631.9 ps and 122.0 ps at SS against 595 and 100 ps, after three clock structures), the trunk layer check (five band feeder nets partly below M6), one uninterrupted `make signoff` (the fourth run's sign-off steps were started by hand so that they ended within the session), and release 1.0. The open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** Release 1.0 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-10, which the committed flow built from a clean clone with an empty `build/` at commit `bcadb89` (no flow input has changed since). An uninterrupted `make signoff` over them at `2142c9e` gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC clean), and `signoff run --release` at `90dd0a3` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census and the four-state check pass. The block is still not signed off, because two of the project's own checks fail: the mclk insertion delay and skew across both levels (631.9 ps and 122.0 ps at SS against 595 and 100 ps, missed after three clock structures) and the trunk layer check (five band feeder nets partly below M6). Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
 *estimate* rest on the macros' typical-only timing views. slice-route-8 and top-route-10 are
 the final layouts, built from a clean clone by the committed flow and signed off
-([runs/make_signoff.rst](runs/make_signoff.rst), fourth run). The timing and IR drop excerpts
+([runs/make_signoff.rst](runs/make_signoff.rst), fourth run; signed off again uninterrupted
+in the sixth run). The timing and IR drop excerpts
 of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) and
 [runs/wcc_top_reports.rst](runs/wcc_top_reports.rst), and the Vt census in
 [runs/vt_census.rst](runs/vt_census.rst).
@@ -63,7 +64,7 @@ Build output goes to `build/`.
 | `make model` | the reference model's self-check and the two Murphi models (outside CI, needs the package `rumur`) |
 | `make slice-final`, `make top-final` | each level to GDS (the top on the routed slice's views, `make slice-views-final`) |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC), and their manifest with sizes and checksums in `runs/handoff_manifest.txt` |
-| `make signoff` | rebuilds both levels to GDS (stages whose inputs are unchanged by content are reused), runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks side by side; about five and a half hours from an empty `build/` (fourth run: slice 70 minutes, top 3.5 hours on 8 threads, then about an hour of sign-off and checks), summary in `build/signoff-all/summary.txt` |
+| `make signoff` | rebuilds both levels to GDS (stages whose inputs are unchanged by content are reused), runs the whole `signoff` at the slice and the top with `--record` (figures into `runs/signoff.csv`), and the project's own checks side by side; about five and a half hours from an empty `build/` (fourth run: slice 70 minutes, top 3.5 hours on 8 threads), about an hour when the layouts are up to date (sixth run: 63 minutes), summary in `build/signoff-all/summary.txt` |
 | `make reports` | from the last sign-off runs: the timing and IR drop reports whole in `build/handoff/reports/` and as excerpts in `runs/wcc_slice_reports.rst` and `runs/wcc_top_reports.rst`, and the Vt census in `runs/vt_census.rst` |
 | `make scan-sim`, `make flat-timing`, `make clock-latency`, `make xcheck` | the project's own checks one at a time |
 
@@ -88,7 +89,7 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 | `flow/` | the run-time platform script, the ORFS settings and Tcl hooks of both levels |
 | `scripts/` | Vt census, floorplan check, flat timing, clock latency, scan shift, four-state check, CI and sign-off drivers |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## What is open
@@ -98,13 +99,12 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   skew 101.3 ps with the second structure). The skew runs from the slices' earliest macro to
   the taps' gated registers; the insertion delay is the slices' own, trunk and slice tree
   (runs/clock_structure.rst).
-- Five band feeder nets of the clock structure route partly below M6 after the eco stage's full
-  detailed route (4.8 to 20.2 um against 4 um), so the trunk layer check fails; why the router
-  takes them down has not been read.
-- One uninterrupted `make signoff` of this flow from a clean clone has not been run: the fourth
-  run did the same work with its sign-off steps started by hand (runs/make_signoff.rst).
-- Release 1.0 (`signoff run --release` at both levels on the clean rebuild, release notes) is
-  not yet made.
+- Five band feeder nets of the clock structure run partly below M6 (4.8 to 20.2 um against
+  4 um), so the trunk layer check fails. The route stage's detailed route already does it: the
+  feeders of one band arm stand at one x, and their M7 runs share a global-route column that
+  holds three wires under the trunk's rule. A trial that spreads them in x (top-route-11, to
+  detailed route only, not in the flow) left two, with jogs along their M6 runs in the band
+  whose cause has not been read (runs/top_route.rst).
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
