@@ -686,7 +686,12 @@ is not on the main line: ``flow/wcc_top/cts_trunk.tcl`` stands an arm's feeders 
   feeders rise on M7 in columns of their own, and the pieces below M6 are jogs of 0.3 to
   3.8 um on M4 and M5 along their horizontal M6 runs across the band's north part
   (``feed40`` at y = 175 um between x = 411 and 429 um, ``feed42`` at y = 165 um between
-  x = 465 and 485 um). What the router steps round there has not been read.
+  x = 465 and 485 um). Along ``feed40``'s run, ``clock_band_east1_feed31_out``, which comes
+  from the next arm to the west, runs on M6 at the same y (175.056 um) from x = 312.5 to
+  428.3 um and on to 433.5 um, so the two feeders' horizontal runs overlap over about 18 um
+  and ``feed40`` steps between the tracks at 175.248 and 175.312 um and M4 there. No supply
+  strap lies on those M6 tracks (the nearest are at y = 174.2 and 174.6 um). Why the router
+  takes M4 for these steps rather than another M6 track has not been read.
 
 The trial was not carried on through the eco stage and sign-off, because that takes about
 two and a half hours more and the release is made on top-route-10. The flow on the main line
