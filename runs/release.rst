@@ -108,3 +108,21 @@ These verdicts cover what ``signoff`` judges. The project's own clock latency ch
 holds the specification's insertion delay (595 ps) and skew (100 ps) across both levels,
 fails on the same layouts (631.9 ps and 122.0 ps), and so does the trunk layer check, so
 the block as a whole is not signed off; both stay in ``signoff/pending``.
+
+DRC on further windows
+----------------------
+
+The deck runs on a draw of windows, 36 of the slice's 140 and 312 of the top's 1,558. After
+the release runs the same layouts were checked on other draws, each run into a folder of its
+own (``signoff run signoff/LEVEL.toml --only drc --seed N``, the slice with seeds 2, 3 and 4 on
+3 cores, the top with seeds 2 and 3 on 6 cores each, side by side)::
+
+    wcc_slice seed 2   PASS  drc  3 of 3 items passed   18,572 stock markers in 13 rules, not judged
+    wcc_slice seed 3   PASS  drc  3 of 3 items passed   17,512 stock markers in 15 rules, not judged
+    wcc_slice seed 4   PASS  drc  3 of 3 items passed   18,266 stock markers in 15 rules, not judged
+    wcc_top   seed 2   PASS  drc  3 of 3 items passed  183,151 stock markers in 18 rules, 2,621 s
+    wcc_top   seed 3   PASS  drc  3 of 3 items passed  194,379 stock markers in 18 rules, 2,679 s
+
+The differing counts of stock markers show that the draws differ; how far they overlap with
+each other and with the default draw was not measured, so these runs widen the DRC's reach
+without covering the whole die.

@@ -48,7 +48,7 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS (estimate) | slice-route-8 |
 | Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-10 |
 | Power | | slice 76.5 mW, block 630.2 mW at SS on the workload (estimate) | slice-route-8, top-route-10 |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass; the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-10 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass, DRC also on further draws of windows (slice seeds 2 to 4, top seeds 2 and 3; [runs/release.rst](runs/release.rst)); the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-10 |
 | Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-10 with slice-route-8 |
 
 ## Using the repository
