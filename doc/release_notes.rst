@@ -130,9 +130,11 @@ which every corner uses with a 10% derate, and on the macros' fixed power.
      - none
      - none in the synthesized and final netlists of both levels
      - slice-route-8, top-route-10
-   * - DRC, LVS, antenna
+   * - DRC and LVS
      - clean
-     - clean at both levels
+     - clean at both levels, DRC on the deck's default draw of windows and on
+       further draws (slice seeds 2 to 4, top seeds 2 and 3); ``signoff``
+       judges no antenna rule, since the kit has none
      - slice-route-8, top-route-10
    * - write throughput
      - 2,000 writes per 1,000 cycles to different slices, 1,000 to one slice
