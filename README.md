@@ -110,6 +110,9 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
 - The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
+- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw and
+  further draws (slice seeds 2 to 4, top seeds 2 and 3) pass; no run has checked the whole die
+  (runs/release.rst).
 - In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
   clock edge through the gate with its enable held), so it relies on the func repair there.
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
