@@ -319,3 +319,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      -
      - `top routing <top_route.rst>`_
+   * - top-route-12 (trial)
+     - wcc_top
+     - GDS on slice-route-8 with nearby band groups sharing a feeder (not on the main line); make signoff: trunk layers pass, signoff FAIL at the top on one clock pin's slew at TT (78.0 ps), clock latency 621.0 / 111.1 ps
+     - +7.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,168.1
+     - `top routing <top_route.rst>`_
+   * - top-route-13 (trial)
+     - wcc_top
+     - global route with the trunk's levels on rows of their own (not on the main line); +27.3 ps at global route; detailed route see record
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `top routing <top_route.rst>`_

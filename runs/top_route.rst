@@ -663,8 +663,8 @@ top-route-11: band feeders spread in x (to detailed route only)
 ----------------------------------------------------------------
 
 A trial of the change above, on a copy of the clean clone's build folder (slice-route-8's
-views, top-route-10's stages up to placement reused by content) at commit ``f622c31``, which
-is not on the main line: ``flow/wcc_top/cts_trunk.tcl`` stands an arm's feeders 12 sites
+views, top-route-10's stages up to placement reused by content) at commit ``f622c31`` (tag
+``trial-top-route-11``), which is not on the main line: ``flow/wcc_top/cts_trunk.tcl`` stands an arm's feeders 12 sites
 (0.648 um) apart, away from the channel, in place of one x. Top stages at 8 threads.
 
 - Clock tree stage (134 s): 45 feeders; over the channel between slices 4 and 5 the
@@ -696,3 +696,144 @@ is not on the main line: ``flow/wcc_top/cts_trunk.tcl`` stands an arm's feeders 
 The trial was not carried on through the eco stage and sign-off, because that takes about
 two and a half hours more and the release is made on top-route-10. The flow on the main line
 still places the feeders at one x.
+
+Cause of top-route-11's two jogs, and top-route-12: feeders shared by nearby groups
+-----------------------------------------------------------------------------------
+
+On a DEF of top-route-11's routed database, the band's M6 between x = 405 and 435 um and
+y = 174 and 176.3 um holds five feeders' horizontal runs of 80 to 120 um each
+(``east1_feed30`` and ``feed31`` from the west, ``west2_feed40``, ``feed43`` and ``feed44``
+from the east), in 1.1 um of height. Two findings explain it:
+
+- The tree builder moves each clock gate to the middle of the registers it clocks. Between
+  top-route-11's placement (``3_place.odb``) and its tree (``4_1_cts.odb``) the gates of
+  ``u_port1`` went from x = 404.8 to 429.8 um, 407.4 to 433.7 um and 406.3 to 429.2 um, and
+  each gate ended within 5 um of its registers' centroid (``u_tap0``'s from 88.4 to 46.5 um,
+  centroid 49.5 um). ``cts_trunk.tcl`` had given each gate the arm nearest its placed x, so
+  the port 1 gates, east of the middle between branches 1 and 2 (x = 411 um) once moved, were
+  fed from the west arm, while the flush queue's gates west of them were fed from the east
+  arm: the feeders of the two arms crossed over 20 um.
+- Every group had a feeder of its own. The eight flush queue entry gates, within 4 um of each
+  other at x = 410 to 413 um, had eight feeders, each running about 100 um from
+  ``clock_band_west2`` on M6; with ``u_port1``'s three and two more, thirteen feeders ended
+  in that part of the band.
+
+``flow/wcc_top/cts_trunk.tcl`` (commit ``2441794``) now counts a gate at its registers'
+centroid and gives roots within 12 um of a bunch's first one a shared feeder (ten at most),
+on the arm nearest the bunch's centroid; the balance step still puts each group's delay
+chain at the group. top-route-12 is that change, in the trial's build folder (stages up to
+placement reused by content), at the pinned 8 threads:
+
+- Clock tree stage (153 s, 14:10): 24 feeders in place of 45; the balance ended 9.9 ps off.
+  Its report: band registers at SS nominal 607.2 to 633.1 ps (33.4 ps apart; 37.4 ps in
+  top-route-10), setup +22.1 ps and hold +27.7 ps at SS, hold +11.9 ps at FF.
+- Global route (355 s): no overflow, worst setup slack +21.6 ps (top-route-10: +21.3 ps); no
+  M6 gcell holds more than two feeders.
+- Detailed route (4,059 s): 0 violations. ``scripts/trunk_layers.py`` on a DEF of the routed
+  database passes every feeder and fails two nets in the clock channel::
+
+      trunk layers: FAIL, clock_half0_1_out has 28.6 um below M6, 6 um allowed for 3 pins
+      trunk layers: FAIL, clock_trunk_2_out has 11.9 um below M6, 6 um allowed for 3 pins
+      trunk layers: 52 nets checked, 2 failures
+
+  The trunk and its levels stand on one row of the channel. The net from ``clock_trunk_2``
+  (x = 204.7 um) runs east to the half buffers at the middle (408.8 um), and the net of
+  ``clock_half0_1`` runs from there back west to the pair buffers (202 um), so the two run
+  side by side over 204 um, with ``clock_pair1_1``'s net beside them from 254 to 308 um.
+  Both step between M6 tracks about every 5 to 15 um, a dozen times through M5 and M4. The
+  technology LEF's M6 spacing table asks 0.072 um beside a wire wider than 0.033 um, more than
+  the trunk rule's 0.064 um, so two wires of the rule need tracks 0.192 um apart, where global
+  route counts 0.16 um.
+- Eco stage (4,311 s): 25 hold buffers in func and 3 in shift; its full detailed route
+  (4,295 s) ended at 0 violations, and its slack table::
+
+      eco: mode   corner setup before           setup after            hold before            hold after
+      eco: func   slow  4.5 (0.0)              7.6 (0.0)              26.0 (0.0)             27.3 (0.0)
+      eco: func   fast  260.9 (0.0)            263.9 (0.0)            -12.5 (-65.3)          8.1 (0.0)
+      eco: shift  slow  976.8 (0.0)            976.1 (0.0)            21.5 (0.0)             34.2 (0.0)
+      eco: shift  fast  1058.2 (0.0)           1057.8 (0.0)           -12.7 (-33.1)          10.8 (0.0)
+
+- Finish (471 s). ``scripts/trunk_layers.py`` on the final DEF::
+
+      trunk layers: clock_trunk_2_out: M2 0.0 M3 0.1 M4 1.0 M5 0.0 M6 202.2
+      trunk layers: 52 nets checked, 0 failures
+
+So the feeders pass at both detailed routes, and the two channel nets failed at the route
+stage's and passed at the eco stage's, which routes the same nets again from a database that
+differs by 28 hold buffers. The channel's shared row is a margin that the router met once and
+missed once, as before: in top-route-7 the eco stage's full route took the same two nets
+partly onto M4 (11.5 and 13.6 um) after the route stage had kept them on M6;
+top-route-8's eco stage, routing the same database again, kept them on M6 but took
+``clock_pair0_1``'s net partly below; and both of top-route-10's routes kept all three.
+
+``make signoff`` then ran over the trial's build folder at commit ``0e2351b`` of the branch
+(the flow of ``2441794`` and the specification's account of it), 17:03 to 18:05, with every
+layout stage reused by content. Its summary::
+
+    vt-census (4 netlists)   pass
+    trunk-layers             pass      1 s
+    hold-buffers             pass      3 s
+    signoff-slice            pass    624 s
+    signoff-top              FAIL   2564 s
+    xcheck                   pass      5 s
+    scan-shift-slice         pass     86 s
+    clock-latency            FAIL    224 s
+    scan-shift-top           pass    258 s
+    flat-timing              pass    460 s
+
+``signoff`` at the top passed 28 checks, DRC clean (the deck's 312 windows), and failed one::
+
+    FAIL  clocks       14 of 16 items passed, 484 s
+            fail slew/func/TT: 78.038 ps (at most 60), u_port0/launch_slice[3]$_SDFF_PN0_/CLK; 1 of 5252 pins over
+            fail slew/shift/TT: 78.038 ps (at most 60), u_port0/launch_slice[3]$_SDFF_PN0_/CLK; 1 of 5252 pins over
+    SIGNOFF FAIL wcc_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+That register is the one sink of the leaf net ``clknet_1_0__leaf_clock_cluster9_out`` (a
+BUFx8 at x = 370.1 um, nine registers) that stands 26 um east of the others (x = 396.4 um,
+the rest at 359 to 364 um). The final route takes that net from y = 157.6 um up to 175.0 um
+on M3, east along M2 to x = 396 um and down on M3 to the register at 148 um: 63.3 um of M3
+and 40.6 um of M2. In top-route-10 the same net had 35.1 um of M3, 33.8 um of M2, 11.4 um of
+M4 and 27.6 um of M5. The same register is the latest sink of the clock latency script::
+
+    flat     SS     all                    48275     621.0     509.9    111.1     444.0
+    flat     SS     top registers           5075     621.0     552.9     68.1     477.1
+    flat     SS     slice registers        43040     603.5     517.7     85.8     445.3
+
+so the insertion delay across both levels is 621.0 ps and the skew 111.1 ps at SS (631.9 and
+122.0 ps on top-route-10); the slices' latest register is at 603.5 ps, and the top's second
+latest register was not read. The
+flat timing script passed with setup +13.4 ps at SS and hold +6.0 ps at FF (boundary: +31.7
+ps setup, +18.1 ps hold), and the hold buffer count at the top's final database is 5,893 of
+38,335 cells (top-route-10: 6,399). Other figures of the run: standard-cell area 5,168.1 um2,
+setup +7.2 ps, hold +8.1 ps, 629.9 mW, 765.2 mm of wire.
+
+So top-route-12 is not signed off, and release 1.0 stays on top-route-10. The fix for the
+clock slew is a leaf-level one (a buffer near the far register, or the net held to M4 and
+above) as a scripted eco step; it takes the eco stage, finish and both sign-off runs again,
+about three hours, which did not fit in this run's time. The change to ``cts_trunk.tcl``
+stays on the branch ``feeder-spread`` (tag ``trial-top-route-12``) until a layout built with
+it is signed off.
+
+The final top-route-12 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
+
+.. image:: pictures/wcc_top_route12.png
+   :width: 800
+
+top-route-13: the trunk's levels on rows of their own (stopped at detailed route)
+--------------------------------------------------------------------------------
+
+To take the shared row away, a second trial (branch ``trunk-rows``, not on the main line, in
+a copy of top-route-12's build folder) puts the trunk on the channel's middle row, the half
+and pair buffers three rows above it and the slice buffers three rows above those
+(commit ``8e8a344``). Its global route (407 s, no overflow, +27.3 ps) gives every trunk,
+half and pair net's run along the channel a gcell row of its own: the trunk at y = 2.28 to
+2.85 um, ``clock_half0_1``'s net at 3.42 to 3.99 um, ``clock_half1_1``'s at 2.85 to 3.42 um,
+the pair nets at 3.99 to 4.56 um, with no two overlapping in x on one row. A first placement
+of the rows, with the pair buffers on the slice buffers' row, let ``clock_half1_1``'s net run
+on the pairs' row beside ``clock_pair2_1``'s over 152 um; an M6 capacity adjustment over the
+channel (``set_global_routing_region_adjustment``, 0.6) to keep one wide wire a gcell row made
+the global router report 83.6 million M6 resources in place of 0.82 million and route that net
+along the die's bottom edge (y = 0 to 0.57 um), so it was taken out again (commits
+``640abd2``, ``3fb2aaf``). The detailed route was started at 16:11 and stopped at 17:03, in its
+second pass, once top-route-12's final layout had passed the trunk layer check, to give its
+sign-off the machine. It is the structure to build next if the channel's nets leave M6 again.

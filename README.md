@@ -99,12 +99,14 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   skew 101.3 ps with the second structure). The skew runs from the slices' earliest macro to
   the taps' gated registers; the insertion delay is the slices' own, trunk and slice tree
   (runs/clock_structure.rst).
-- Five band feeder nets of the clock structure run partly below M6 (4.8 to 20.2 um against
-  4 um), so the trunk layer check fails. The route stage's detailed route already does it: the
-  feeders of one band arm stand at one x, and their M7 runs share a global-route column that
-  holds three wires under the trunk's rule. A trial that spreads them in x (top-route-11, to
-  detailed route only, not in the flow) left two, with jogs along their M6 runs in the band
-  whose cause has not been read (runs/top_route.rst).
+- Five band feeder nets of the clock structure run partly below M6 in the released layout
+  (4.8 to 20.2 um against 4 um), so the trunk layer check fails there. A trial layout,
+  top-route-12 (tag `trial-top-route-12`, not in the main line's flow), lets nearby band
+  groups share a feeder and gives each clock gate the arm nearest its registers: the trunk
+  layer check passes on it, the insertion delay and skew fall to 621.0 and 111.1 ps, and
+  flat timing and scan pass, but `signoff` fails it at the top on one register's clock slew
+  at TT (78.0 ps against 60 ps, a leaf net routed round the band on M2 and M3), so it is not
+  signed off and the release stays on top-route-10 (runs/top_route.rst).
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
