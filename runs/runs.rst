@@ -331,11 +331,11 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - `top routing <top_route.rst>`_
    * - top-route-13 (trial)
      - wcc_top
-     - global route with the trunk's levels on rows of their own (not on the main line); +27.3 ps at global route; detailed route see record
+     - detailed route with the trunk's levels on rows of their own (not on the main line); +27.3 ps at global route; trunk layer check: channel nets pass, 1 band feeder fails (18.9 um)
      -
      -
      -
      - 0
-     -
+     - 0
      -
      - `top routing <top_route.rst>`_
