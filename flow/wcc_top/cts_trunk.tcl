@@ -261,8 +261,14 @@ foreach gate $gates {
 # stream ports' registers were clocked last and missed hold at FF by up to
 # 81 ps. The arm net is now a few um long, and each feeder's net is a single
 # run on M6 and M7 under the trunk's rule.
+# An arm's feeders stand 12 sites (0.648 um) apart, away from the channel, so that each
+# feeder's vertical run on M7 has a global-route column (0.57 um) of its own. At one x, as in
+# top-route-10, up to four feeders shared a column that holds three wires at the rule's
+# 0.16 um pitch, and the detailed router took five of them partly onto M5.
 set feeder_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set feeder_step [expr {12 * $::clock_trunk(site)}]
 set arms {}
+set arm_feeders {}
 set feeders 0
 foreach root $roots {
   lassign [nearest_arm $branches [lindex $root 0]] index side
@@ -272,10 +278,14 @@ foreach root $roots {
   if {![dict exists $arms $branch$side]} {
     dict set arms $branch$side [clock_buffer clock_band_$side$branch $::clock_trunk(repeater) \
       $arm_x $band_y $branch_net]
+    dict set arm_feeders $branch$side 0
   }
+  set rank [dict get $arm_feeders $branch$side]
+  dict incr arm_feeders $branch$side
+  set feeder_x [expr {$arm_x + ($side eq "west" ? -1 : 1) * $rank * $feeder_step}]
   set feeder_y [expr {$band_y + (1 + [incr feeders] % 2) * $row_height}]
   set feed_net [clock_buffer clock_band_$side${branch}_feed$feeders $feeder_master \
-    $arm_x $feeder_y [dict get $arms $branch$side]]
+    $feeder_x $feeder_y [dict get $arms $branch$side]]
   [lindex $root 1] connect $feed_net
 }
 
