@@ -195,6 +195,28 @@ foreach iterm $sinks {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[string match ICG* $master]} {
+    # The tree builder moves each clock gate to the middle of the registers it
+    # clocks. In top-route-11 the gates of u_port1 went from x = 405 um to 429
+    # to 434 um and u_tap0's from 88 to 47 um, so a gate given to its nearest
+    # arm here could end up nearer the other one, and feeders of neighbouring
+    # arms crossed over 20 um of the band. A gate is placed here by its
+    # registers' centroid, where that step puts it.
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set load_box [[$load getInst] getBBox]
+      incr sum_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      incr sum_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+      incr count
+    }
+    if {$count} {
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+    }
     lappend gates [list $x $y $iterm]
   } else {
     lappend registers [list $x $y $iterm]
@@ -241,7 +263,7 @@ foreach register [concat [lsort -integer -index 0 $registers] {{}}] {
         [lindex $r 2] connect $net
       }
       lappend cluster_nets "${name}_out"
-      lappend roots [list $x [$inst findITerm A]]
+      lappend roots [list $x $y [$inst findITerm A]]
       set run {}
     }
   }
@@ -249,29 +271,54 @@ foreach register [concat [lsort -integer -index 0 $registers] {{}}] {
     lappend run $register
   }
 }
-foreach gate $gates {
-  lappend roots [list [lindex $gate 0] [lindex $gate 2]]
-}
+lappend roots {*}$gates
 
-# Drive each arm from a buffer at the foot of the band, and give every gate
-# and cluster buffer on its nearest arm a feeder of its own beside the arm
-# buffer, whose net runs to the group alone. In top-route-6 the arm
+# Drive each arm from a buffer at the foot of the band, and give every bunch
+# of gates and cluster buffers on its nearest arm a feeder of its own beside
+# the arm buffer, whose net runs to that bunch alone. In top-route-6 the arm
 # clock_band_east1 drove eleven groups over 120 by 30 um on one net: its
 # loads saw up to 358 ps of slew and 120 ps of wire delay at SS, so the
 # stream ports' registers were clocked last and missed hold at FF by up to
 # 81 ps. The arm net is now a few um long, and each feeder's net is a single
 # run on M6 and M7 under the trunk's rule.
+# Roots within 12 um of a bunch's first one, west to east, share its feeder
+# (ten at most), and the bunch goes to the arm nearest its centroid. In
+# top-route-11 every root had a feeder of its own: the eight flush queue entry
+# gates, within 4 um of each other, had eight feeders running 100 um side by
+# side on M6, and thirteen feeders crowded into 1.2 um of the band's M6 near
+# x = 420 um, where the detailed router moved two of them onto M4 and M5 in
+# places. The delay chains of the balance step still stand at each root.
 # An arm's feeders stand 12 sites (0.648 um) apart, away from the channel, so that each
 # feeder's vertical run on M7 has a global-route column (0.57 um) of its own. At one x, as in
 # top-route-10, up to four feeders shared a column that holds three wires at the rule's
 # 0.16 um pitch, and the detailed router took five of them partly onto M5.
+set bunch_reach [expr {round(12.0 * $dbu)}]
+set bunch_size 10
+set bunches {}
+set left [lsort -integer -index 0 $roots]
+while {[llength $left]} {
+  lassign [lindex $left 0] x0 y0
+  set bunch {}
+  set rest {}
+  foreach root $left {
+    if {[llength $bunch] < $bunch_size && [lindex $root 0] - $x0 <= $bunch_reach
+        && abs([lindex $root 1] - $y0) <= $bunch_reach} {
+      lappend bunch $root
+    } else {
+      lappend rest $root
+    }
+  }
+  lappend bunches $bunch
+  set left $rest
+}
 set feeder_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set feeder_step [expr {12 * $::clock_trunk(site)}]
 set arms {}
 set arm_feeders {}
 set feeders 0
-foreach root $roots {
-  lassign [nearest_arm $branches [lindex $root 0]] index side
+foreach bunch $bunches {
+  set centre [expr {round([tcl::mathop::+ {*}[lmap root $bunch {lindex $root 0}]] / double([llength $bunch]))}]
+  lassign [nearest_arm $branches $centre] index side
   lassign [lindex $branches $index] arm_x branch_net branch
   set offset [expr {$side eq "west" ? -2 * $::clock_trunk(site) : 20 * $::clock_trunk(site)}]
   set arm_x [expr {$arm_x + $offset}]
@@ -286,7 +333,9 @@ foreach root $roots {
   set feeder_y [expr {$band_y + (1 + [incr feeders] % 2) * $row_height}]
   set feed_net [clock_buffer clock_band_$side${branch}_feed$feeders $feeder_master \
     $feeder_x $feeder_y [dict get $arms $branch$side]]
-  [lindex $root 1] connect $feed_net
+  foreach root $bunch {
+    [lindex $root 2] connect $feed_net
+  }
 }
 
 # Keep the trunk, branches and arms as built through the tree builder and
