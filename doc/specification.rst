@@ -816,9 +816,13 @@ up the channel between its two slices to the foot of the band, where one
 buffer drives west and one east along the band. The branch runs where the
 channel lies farthest from the M7 supply straps. Each clock gate of the top,
 and each run of ungated registers up to 40 um long behind its own BUFx4f,
-hangs on the nearest arm through a BUFx4f feeder of its own, which stands
-beside the arm buffer, so that the arm net is a few um long and each
-feeder's net is one run to its group. The tree step builds only the nets
+hangs on an arm through a BUFx4f feeder, which stands beside the arm
+buffer, so that the arm net is a few um long and each feeder's net is one
+run to its groups. Groups within 12 um of each other share a feeder (ten at
+most), on the arm nearest their centroid; a clock gate counts at the
+centroid of the registers it clocks, where the tree step moves it. An arm's
+feeders stand 12 sites apart, so that each feeder's rise on M7 has a
+global-route column of its own. The tree step builds only the nets
 below those gates and runs. After the tree is built, every group of band
 registers is delayed by chains of LVT BUFx2 (RVT where a last trim is
 needed) at the group to the slices' own total, which is the slice pins'
