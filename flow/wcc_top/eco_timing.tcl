@@ -5,6 +5,11 @@
 set ::eco_setup_margin 5
 set ::eco_hold_margin 5
 set ::env(ECO_HOLD_BELOW_MARGIN) 1
-set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] straighten.tcl]
+set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] eco_prepare.tcl]
+# A clock pin over 60 ps of slew at the slow corner (the specification's limit is 60 ps at the
+# typical corner, where slews are smaller) moves to a leaf buffer of the same parent at least
+# 5 um nearer than its own
+set ::env(ECO_CLOCK_SLEW) 60
+set ::env(ECO_CLOCK_NEARER) 5
 set ::env(ECO_GRID) [file join [file dirname [info script]] eco_grid.tcl]
 source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
