@@ -1,6 +1,148 @@
-======================
-WCC release notes, 1.0
-======================
+=================
+WCC release notes
+=================
+
+Release 1.1
+===========
+
+Release 1.1 hands over the same block as release 1.0, ``wcc_top``
+(817.68 x 181.71 um) with eight copies of ``wcc_slice`` (91.26 x 135.81 um),
+in ASAP7 with RVT and LVT cells only at 875 MHz. The RTL, the constraints, the
+slice and the top's floorplan and placement are unchanged; the top's clock
+structure in the band and its eco stage are new. The figures below come from
+the layouts slice-route-8 (release 1.0's slice) and top-route-14. An
+uninterrupted ``make signoff`` signed them off at commit ``33160af``
+(run record make signoff, seventh run), which recorded its figures at
+``b55df8c``, and ``signoff``'s release runs judged them at ``b55df8c``
+(run record Release 1.1 sign-off runs).
+
+**The block is not signed off.** Both levels give SIGNOFF PASS in
+``signoff``'s full runs, but the specification's mclk insertion delay and skew
+across both levels are missed (613.2 ps and 103.3 ps at SS against 595 and
+100 ps). top-route-14's synthesis, floorplan and placement are
+byte-identical to those of release 1.0's clean rebuild; its clock tree,
+routes, eco and finish ran stage by stage in a trial's build folder with the
+released flow, and no run has yet rebuilt it in one go from an empty
+``build/``.
+
+Changes since 1.0
+-----------------
+
+* Band clock feeders: a clock gate counts at the centroid of the registers it
+  clocks, where the tree step moves it, and groups within 12 um share a
+  feeder (24 feeders in place of 45); an arm's feeders stand 12 sites apart.
+  The trunk layer check, which failed on five band feeder nets of
+  top-route-10, passes on top-route-14 (52 nets, 0 failures).
+* The top's eco stage moves a register clock pin whose slew at the slow
+  corner is over 60 ps to the nearest leaf buffer on the same parent net, at
+  least 5 um nearer than its own. In top-route-14 it moved one pin, whose leaf
+  had detoured 104 um round the band's full tracks (78.0 ps at TT in the
+  trial top-route-12).
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+   * - ``signoff run signoff/wcc_slice.toml`` (``make signoff``, seventh run)
+     - ``wcc_slice``, slice-route-8
+     - SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``signoff run signoff/wcc_top.toml`` (``make signoff``, seventh run)
+     - ``wcc_top``, top-route-14
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults, record
+   * - ``signoff run signoff/wcc_slice.toml --release``
+     - ``wcc_slice``, slice-route-8
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``signoff run signoff/wcc_top.toml --release``
+     - ``wcc_top``, top-route-14
+     - SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+The project's own checks in the same ``make signoff`` run: flat timing passes
+(setup +13.4 ps at SS, hold +6.0 ps at FF, +19.4 ps hold across the
+boundary), the scan shift through all 36 chains passes, the Vt census finds
+no SLVT instance in the four netlists, the trunk layer check and the
+four-state check pass, and the clock latency fails (613.2 ps and 103.3 ps).
+
+Figures that changed
+--------------------
+
+Only the top's layout changed, so the slice's figures are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.1 (top-route-14)
+     - 1.0 (top-route-10)
+   * - mclk setup and hold, top
+     - met in both modes at SS, TT and FF
+     - setup +11.8 ps at SS, hold +7.6 ps at FF
+     - setup +6.8 ps, hold +4.3 ps
+   * - hold buffers, top
+     -
+     - 5,895 of 38,337 cells
+     - 6,399 of 39,046 cells
+   * - clock slew, top
+     - 60 ps at TT
+     - 20.7 ps
+     - 57.4 ps
+   * - flat timing
+     - met in both modes at SS and FF
+     - setup +13.4 ps, hold +6.0 ps, boundary hold +19.4 ps
+     - setup +6.8 ps, hold +4.3 ps, boundary hold +19.6 ps
+   * - insertion delay across both levels
+     - at most 595 ps
+     - 613.2 ps, **missed**
+     - 631.9 ps, **missed**
+   * - skew across both levels
+     - at most 100 ps
+     - 103.3 ps, **missed**
+     - 122.0 ps, **missed**
+   * - trunk layer check
+     - every trunk net on M6 and M7
+     - pass
+     - **fail**, 5 band feeder nets
+   * - power
+     -
+     - 629.9 mW (estimate)
+     - 630.2 mW (estimate)
+   * - static IR drop, top
+     - 2%
+     - 1.63% on VDD and VSS (estimate)
+     - 1.63% on VDD and VSS (estimate)
+
+What the release contains
+-------------------------
+
+As in release 1.0 (below). ``runs/handoff_manifest.txt`` now lists the views
+that ``make views`` collected from slice-route-8 and top-route-14, and the
+report excerpts and the Vt census in ``runs/`` were written by
+``make reports`` from the seventh run's sign-off folders.
+
+Open items
+----------
+
+* The mclk insertion delay and skew, missed after three clock structures.
+  The slices' own latest register is at 603.5 ps, so the insertion delay
+  misses without the band.
+* top-route-14 not yet rebuilt in one run from an empty ``build/``.
+* DRC on further draws of windows passed on release 1.0's layouts and has not
+  been run on top-route-14.
+* The eviction rate, the mutant survivors, the typical-only SRAM macro views
+  and the shift-mode eco limit stay as in release 1.0 below.
+
+
+Release 1.0
+===========
 
 Release 1.0 of the write-combining cache hands over the hard block
 ``wcc_top`` (817.68 x 181.71 um), with its eight copies of the hard slice
@@ -21,7 +163,7 @@ feeder nets of the clock structure.
 
 
 Sign-off verdicts
-=================
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +214,7 @@ The project's own checks in the same ``make signoff`` run:
 
 
 Targets and results
-===================
+-------------------
 
 Figures marked *estimate* rest on the SRAM macros' typical-only timing views,
 which every corner uses with a 10% derate, and on the macros' fixed power.
@@ -147,7 +289,7 @@ which every corner uses with a 10% derate, and on the macros' fixed power.
 
 
 What the release contains
-=========================
+-------------------------
 
 The repository rebuilds every result: ``make signoff`` builds
 both levels to GDS from the committed RTL, constraints and flow, and signs
@@ -164,7 +306,7 @@ pins, clock arrival, port budgets, supplies, resets, crossings and scan set-up.
 
 
 Open items and known limits
-===========================
+---------------------------
 
 The clock, trunk layer and mutant items are listed with their figures in
 ``signoff/pending``; the eviction rate is a finding of the design review.

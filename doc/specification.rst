@@ -845,7 +845,14 @@ single width reads the trunk about 50 ps slow, which would delay the band to
 a total that the slices never reach.
 
 Every clock pin of both levels must see a transition of 60 ps or less at TT,
-which sign-off reads on the extracted layout of each level.
+which sign-off reads on the extracted layout of each level. The band's leaf
+nets reach their registers from M2 to M4, where the band's tracks can be
+full, so a leaf may detour. The top's eco stage therefore times every
+register clock pin on the routed database at the slow corner and moves a pin
+over 60 ps to the nearest leaf buffer on the same parent net, where that
+buffer is at least 5 um nearer than its own; both leaves carry the same
+clock. In top-route-14 it moved one pin, which top-route-12's leaf had
+reached over 104 um of M2 and M3.
 
 Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
 third of the slice's height. Those drive the slice's 23 clock gates and one
@@ -943,8 +950,14 @@ onto M4, to 651.5 ps and 116.7 ps on the final layout (clock latency script,
 ``make signoff``). The release layouts, top-route-10 with slice-route-8,
 whose eco stage left the trunk and half nets on M6, read 631.9 ps and
 122.0 ps on the final layout (clock latency script, ``make signoff``, sixth
-run). After three structures both caps are missed. The best insertion delay
-is top-route-10's, the best skew the second structure's (101.3 ps).
+run). With band groups sharing feeders (top-route-12) and the eco stage's
+step that moves a clock pin off a leaf that detours, top-route-14 with
+slice-route-8, the layouts of release 1.1, read 613.2 ps and 103.3 ps (clock
+latency script, ``make signoff``, seventh run). The slices' own latest
+register is at 603.5 ps there, so the insertion delay cap is missed by the
+trunk and slice tree alone. After three structures both caps are missed. The
+best insertion delay and the best skew of the third structure are
+top-route-14's; the second structure's skew was 101.3 ps, at 657.0 ps.
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

@@ -357,3 +357,40 @@ Both scan shifts pass. ``runs/signoff.csv`` was left unchanged by ``--record``.
 up to date and collected 16 files in ``build/handoff/``), and left
 ``runs/handoff_manifest.txt`` unchanged: the views rebuilt from the committed flow carry the
 same checksums as those of the fourth run.
+
+Seventh run, over top-route-14
+------------------------------
+
+``make signoff`` ran from 21:37 to 22:44 at commit ``33160af`` in the build folder of the
+band feeder trials, with slice-route-8 (the slice stages' inputs are those of the fourth run,
+and the slice views came out byte-identical) and top-route-14, the eco stage with its clock
+leaf step on top-route-12's routed database (runs/top_route.rst). Every layout stage was
+reused by content, and nothing was started or stopped by hand::
+
+    platform                 pass      0 s
+    slice-layout             pass      2 s
+    slice-views              pass     79 s
+    top-layout               pass     10 s
+    vt-census-wcc_slice-1_2_yosys pass      0 s
+    vt-census-wcc_slice-6_final pass      3 s
+    vt-census-wcc_top-1_2_yosys pass      0 s
+    vt-census-wcc_top-6_final pass      4 s
+    trunk-layers             pass      1 s
+    hold-buffers             pass      4 s
+    signoff-slice            pass    736 s
+    signoff-top              pass   2728 s
+    xcheck                   pass      7 s
+    scan-shift-slice         pass     89 s
+    clock-latency            FAIL    191 s  build/signoff-all/clock-latency.log
+    scan-shift-top           pass    235 s
+    flat-timing              pass    409 s
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's figures equal the sixth run's. The top's: setup +11.8 ps (func SS), hold +7.6 ps
+(func FF), clock slew 20.7 ps at TT, IR drop 1.63% on VDD and VSS, power 629.9 mW, DRC and LVS
+clean. Flat timing passes (setup +13.4 ps at SS, hold +6.0 ps at FF, boundary +29.9 ps and
++19.4 ps); the clock latency script fails with 613.2 ps and 103.3 ps at SS against 595 and
+100 ps. ``--record`` wrote the top's new figures to ``runs/signoff.csv`` (commit ``b55df8c``).
+The layouts were not rebuilt from an empty ``build/`` in this run; top-route-14's synthesis, floorplan and placement databases are byte-identical to the fourth run's.

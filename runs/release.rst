@@ -1,5 +1,114 @@
-Release 1.0 sign-off runs
-=========================
+Release sign-off runs
+=====================
+
+Release 1.1
+-----------
+
+Both levels were run through ``signoff``'s release bars on the layouts slice-route-8 and
+top-route-14 (run record make signoff, seventh run), in the trial's build folder at commit
+``b55df8c``, each into a folder of its own and side by side, the slice on 6 threads and the
+top on 8 (the top's levels check reads the slice's folder of the seventh run, not the release
+run's)::
+
+    signoff run signoff/wcc_slice.toml --release -j 6 --out build/signoff/release-slice
+    signoff run signoff/wcc_top.toml --release -j 8 --out build/signoff/release-top
+
+The slice's run took 22:47 to 23:03 and the top's 22:47 to 23:36.
+
+wcc_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      7 of 7 items passed
+    PASS  bench        11 of 11 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       37 of 37 items passed
+    SIGNOFF PASS wcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+wcc_top
+~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       40 of 40 items passed
+    SIGNOFF PASS wcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels give SIGNOFF PASS with the release bars, including the locked goals (die area
+within the outlines at freeze, write rates at the top) and the record of
+``runs/signoff.csv`` as the seventh run wrote it. The project's clock latency check fails on
+the same layouts (613.2 ps and 103.3 ps against 595 and 100 ps), so the block as a whole is
+not signed off; it stays in ``signoff/pending``. The trunk layer check passes on top-route-14.
+
+DRC on further draws of windows of top-route-14 (seeds 2 and 3) was started after the release
+runs; its result is recorded below where it ended in time.
+
+Release 1.0
+-----------
+
 
 Both levels were run through ``signoff``'s release bars on the layouts of the clean rebuild,
 slice-route-8 and top-route-10 (run record make signoff, fourth run built them from an empty
@@ -15,7 +124,7 @@ names only. The top's run (11:55 to 12:37) ran at ``90dd0a3``. No flow input dif
 commit ``bcadb89``, at which the fourth run built the layouts.
 
 wcc_slice
----------
+~~~~~~~~~
 
 ::
 
@@ -56,7 +165,7 @@ wcc_slice
     SIGNOFF PASS wcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 wcc_top
--------
+~~~~~~~
 
 ::
 
@@ -110,7 +219,7 @@ fails on the same layouts (631.9 ps and 122.0 ps), and so does the trunk layer c
 the block as a whole is not signed off; both stay in ``signoff/pending``.
 
 DRC on further windows
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The deck runs on a draw of windows, 36 of the slice's 140 and 312 of the top's 1,558. After
 the release runs the same layouts were checked on other draws, each run into a folder of its

@@ -339,3 +339,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      -
      - `top routing <top_route.rst>`_
+   * - top-route-14
+     - wcc_top
+     - GDS on slice-route-8: top-route-12's route through the eco stage with the clock leaf step (one clock pin moved to the leaf beside it); make signoff: SIGNOFF PASS at both levels, trunk layers pass, clock latency 613.2 / 103.3 ps (fail); release 1.1
+     - +11.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 5,168.2
+     - `top routing <top_route.rst>`_

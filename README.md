@@ -10,17 +10,17 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice (slice-route-8): ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_route8.png)
 
-![Routed top (top-route-10): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route10.png)
+![Routed top (top-route-14): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route14.png)
 
-**Status: not signed off.** Release 1.0 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-10, which the committed flow built from a clean clone with an empty `build/` at commit `bcadb89` (no flow input has changed since). An uninterrupted `make signoff` over them at `2142c9e` gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC clean), and `signoff run --release` at `90dd0a3` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census and the four-state check pass. The block is still not signed off, because two of the project's own checks fail: the mclk insertion delay and skew across both levels (631.9 ps and 122.0 ps at SS against 595 and 100 ps, missed after three clock structures) and the trunk layer check (five band feeder nets partly below M6). Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
-*estimate* rest on the macros' typical-only timing views. slice-route-8 and top-route-10 are
-the final layouts, built from a clean clone by the committed flow and signed off
-([runs/make_signoff.rst](runs/make_signoff.rst), fourth run; signed off again uninterrupted
-in the sixth run). The timing and IR drop excerpts
+*estimate* rest on the macros' typical-only timing views. slice-route-8 and top-route-14 are
+the final layouts, signed off by the seventh run of
+[runs/make_signoff.rst](runs/make_signoff.rst); slice-route-8 was built from a clean clone
+(fourth run), top-route-14 from that rebuild's placement (byte-identical) in a trial's build folder. The timing and IR drop excerpts
 of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) and
 [runs/wcc_top_reports.rst](runs/wcc_top_reports.rst), and the Vt census in
 [runs/vt_census.rst](runs/vt_census.rst).
@@ -30,12 +30,12 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | mclk setup, slice | 1,142 ps at SS, 34 ps uncertainty, 5% OCV | +13.4 ps in both modes | slice-route-8 |
 | Hold at FF, slice | 8 ps uncertainty | +1.6 ps in both modes, with 2,768 hold buffers (1,140 on input ports, 824 on scan, 804 functional; 2,294 in slice-route-7, whose minimum input delays were zero) | slice-route-8 |
 | Clock slew, slice | 60 ps at TT | 55.4 ps at the worst pin | slice-route-8 |
-| Clock slew, top | 60 ps at TT | 57.4 ps at the worst pin | top-route-10 |
-| mclk setup and hold, top | as above | setup +6.8 ps at SS and hold +4.3 ps at FF, met in both modes at SS, TT and FF; 6,399 hold buffers (2,165 on input ports, 1,367 on scan, 2,867 functional) | top-route-10 |
-| Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +6.8 ps, func FF hold +4.3 ps, +19.6 ps hold across the boundary at FF (-0.1 ps on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-10 with slice-route-8 |
-| Insertion delay | at most 595 ps across both levels | 631.9 ps late at SS at the latest register (632.0 ps in top-route-8, 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-10 with slice-route-8 |
-| Skew across both levels | at most 100 ps | 122.0 ps at SS (115.2 ps in top-route-8; best: 101.3 ps with the second structure, top-route-4); missed after three structures | top-route-10 with slice-route-8 |
-| SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels | slice-route-8, top-route-10 |
+| Clock slew, top | 60 ps at TT | 20.7 ps at the worst pin (57.4 ps in top-route-10; 78.0 ps in top-route-12, before the eco stage's clock leaf step) | top-route-14 |
+| mclk setup and hold, top | as above | setup +11.8 ps at SS and hold +7.6 ps at FF, met in both modes at SS, TT and FF; 5,895 hold buffers (2,079 on input ports, 1,369 on scan, 2,447 functional; 6,399 in top-route-10) | top-route-14 |
+| Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +13.4 ps, func FF hold +6.0 ps, +19.4 ps hold across the boundary at FF (-0.1 ps on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-14 with slice-route-8 |
+| Insertion delay | at most 595 ps across both levels | 613.2 ps late at SS at the latest register; the slices' own latest register is at 603.5 ps (631.9 ps in top-route-10, 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-14 with slice-route-8 |
+| Skew across both levels | at most 100 ps | 103.3 ps at SS (122.0 ps in top-route-10; 101.3 ps with the second structure, top-route-4, at 657.0 ps of insertion delay); missed after three structures | top-route-14 with slice-route-8 |
+| SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels | slice-route-8, top-route-14 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
 | Slice outline | 54% starting utilization | die 91.26 x 135.81 um, core 89.10 x 133.65 um | slice-place-2 |
@@ -46,10 +46,10 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | Write to data macro | within 7 cycles | full-line latency of 8 cycles from the port, which bounds it | bench, +test=latency |
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
 | Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS (estimate) | slice-route-8 |
-| Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-10 |
-| Power | | slice 76.5 mW, block 630.2 mW at SS on the workload (estimate) | slice-route-8, top-route-10 |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass, DRC also on further draws of windows (slice seeds 2 to 4, top seeds 2 and 3; [runs/release.rst](runs/release.rst)); the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-10 |
-| Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-10 with slice-route-8 |
+| Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-14 |
+| Power | | slice 76.5 mW, block 629.9 mW at SS on the workload (estimate) | slice-route-8, top-route-14 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass on the default draw of windows; on release 1.0's layouts DRC also passed on further draws (slice seeds 2 to 4, top-route-10 seeds 2 and 3; [runs/release.rst](runs/release.rst)), not yet run on top-route-14; the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-14 |
+| Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-14 with slice-route-8 |
 
 ## Using the repository
 
@@ -95,26 +95,26 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 ## What is open
 
 - The clock insertion delay and skew across both levels miss after three clock structures:
-  631.9 ps and 122.0 ps at SS on top-route-10 with slice-route-8 against 595 and 100 ps (best
-  skew 101.3 ps with the second structure). The skew runs from the slices' earliest macro to
-  the taps' gated registers; the insertion delay is the slices' own, trunk and slice tree
-  (runs/clock_structure.rst).
-- Five band feeder nets of the clock structure run partly below M6 in the released layout
-  (4.8 to 20.2 um against 4 um), so the trunk layer check fails there. A trial layout,
-  top-route-12 (tag `trial-top-route-12`, not in the main line's flow), lets nearby band
-  groups share a feeder and gives each clock gate the arm nearest its registers: the trunk
-  layer check passes on it, the insertion delay and skew fall to 621.0 and 111.1 ps, and
-  flat timing and scan pass, but `signoff` fails it at the top on one register's clock slew
-  at TT (78.0 ps against 60 ps, a leaf net routed round the band on M2 and M3), so it is not
-  signed off and the release stays on top-route-10 (runs/top_route.rst).
+  613.2 ps and 103.3 ps at SS on top-route-14 with slice-route-8 against 595 and 100 ps. The
+  slices' own latest register is at 603.5 ps (trunk to the slice pins, then the slice tree),
+  so the insertion delay misses without the band; the skew runs from the slices' earliest
+  macro (509.9 ps) to the taps' registers (runs/clock_structure.rst, runs/top_route.rst).
+- top-route-14 has not been rebuilt in one run from an empty `build/`. Its synthesis,
+  floorplan and placement are byte-identical to release 1.0's clean rebuild; its clock tree,
+  routes, eco and finish ran stage by stage in a trial's build folder with the flow now on
+  the main line. That a clean `make signoff` reproduces it is expected (the stages repeat
+  exactly at a fixed thread count) but has not been shown.
+- The trunk layer check passes on top-route-14 (52 nets, 0 failures); release 1.0's
+  top-route-10 failed it on five band feeder nets (4.8 to 20.2 um below M6).
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
 - The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
-- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw and
-  further draws (slice seeds 2 to 4, top seeds 2 and 3) pass; no run has checked the whole die
-  (runs/release.rst).
+- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw passes
+  on both release layouts; further draws passed on release 1.0's (slice seeds 2 to 4,
+  top-route-10 seeds 2 and 3) and have not been run on top-route-14; no run has checked the
+  whole die (runs/release.rst).
 - In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
   clock edge through the gate with its enable held), so it relies on the func repair there.
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
