@@ -115,6 +115,10 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   on both release layouts; further draws passed on release 1.0's (slice seeds 2 to 4,
   top-route-10 seeds 2 and 3) and have not been run on top-route-14; no run has checked the
   whole die (runs/release.rst).
+- The top eco stage's clock leaf step runs inside its repair sessions, so it is skipped when
+  no mode needs a timing repair, and it leaves in place (and logs) a pin over the limit that
+  has no leaf buffer at least 5 um nearer on the same parent net. Sign-off's clock slew check
+  judges the result either way; on top-route-14 it moved the one pin over the limit.
 - In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
   clock edge through the gate with its enable held), so it relies on the func repair there.
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
