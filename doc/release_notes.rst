@@ -135,8 +135,9 @@ Open items
   The slices' own latest register is at 603.5 ps, so the insertion delay
   misses without the band.
 * top-route-14 not yet rebuilt in one run from an empty ``build/``.
-* DRC on further draws of windows passed on release 1.0's layouts and has not
-  been run on top-route-14.
+* DRC checks a draw of windows; the default draw and further draws (the
+  slice's seeds 2 to 4, top-route-14's seeds 2 and 3) pass, and no run has
+  checked the whole die.
 * The eviction rate, the mutant survivors, the typical-only SRAM macro views
   and the shift-mode eco limit stay as in release 1.0 below.
 

@@ -103,8 +103,15 @@ within the outlines at freeze, write rates at the top) and the record of
 the same layouts (613.2 ps and 103.3 ps against 595 and 100 ps), so the block as a whole is
 not signed off; it stays in ``signoff/pending``. The trunk layer check passes on top-route-14.
 
-DRC on further draws of windows of top-route-14 (seeds 2 and 3) was started after the release
-runs; its result is recorded below where it ended in time.
+After the release runs the top's layout was checked on further draws of windows, each run
+into a folder of its own on 6 threads (``signoff run signoff/wcc_top.toml --only drc --seed N``;
+seed 2 from 23:09 beside the top's release run, seed 3 from 23:38)::
+
+    wcc_top   seed 2   PASS  drc  3 of 3 items passed  182,175 stock markers in 18 rules, 3,238 s
+    wcc_top   seed 3   PASS  drc  3 of 3 items passed  190,678 stock markers in 18 rules, 3,166 s
+
+The slice's layout is release 1.0's, whose further draws are recorded below. As there, how far
+the draws overlap was not measured, and no run has checked the whole die.
 
 Release 1.0
 -----------

@@ -48,7 +48,7 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS (estimate) | slice-route-8 |
 | Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-14 |
 | Power | | slice 76.5 mW, block 629.9 mW at SS on the workload (estimate) | slice-route-8, top-route-14 |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass on the default draw of windows; on release 1.0's layouts DRC also passed on further draws (slice seeds 2 to 4, top-route-10 seeds 2 and 3; [runs/release.rst](runs/release.rst)), not yet run on top-route-14; the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-14 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass, DRC also on further draws of windows (slice seeds 2 to 4, top-route-14 seeds 2 and 3; [runs/release.rst](runs/release.rst)); the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-14 |
 | Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-14 with slice-route-8 |
 
 ## Using the repository
@@ -111,10 +111,9 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
 - The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
-- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw passes
-  on both release layouts; further draws passed on release 1.0's (slice seeds 2 to 4,
-  top-route-10 seeds 2 and 3) and have not been run on top-route-14; no run has checked the
-  whole die (runs/release.rst).
+- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw and
+  further draws (slice seeds 2 to 4; top-route-14 and top-route-10 seeds 2 and 3) pass; no
+  run has checked the whole die (runs/release.rst).
 - The top eco stage's clock leaf step runs inside its repair sessions, so it is skipped when
   no mode needs a timing repair, and it leaves in place (and logs) a pin over the limit that
   has no leaf buffer at least 5 um nearer on the same parent net. Sign-off's clock slew check
