@@ -76,6 +76,8 @@ export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Routing
+# The root and band clock nets route on M5 and M6 at three times the width (grt_clock_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(WCC_ROOT)/flow/wcc_slice/grt_clock_layers.tcl
 # ASAP7's technology LEF has no antenna rules, so the repair rounds after global and
 # detailed routing find nothing and only cost time.
 export SKIP_ANTENNA_REPAIR = 1
