@@ -179,8 +179,17 @@ proc group_offsets {groups slice_pins slice_latency} {
 
 # Add or take away buffers ahead of each group that is more than 10 ps off
 # the slices' total, and measure again. The buffer delay is learned from
-# the previous round. Where a group is late with no buffer left to take
-# away, every slice pin gets the same chain, which raises the total.
+# the previous round. Where a group is more than 20 ps late with no buffer
+# left to take away, every slice pin gets the same chain, which raises the
+# total. A group up to 20 ps late stays: the slices' total counts their mean
+# register, and their latest register comes 57 ps after it (slice-route-9:
+# 274.3 against 217.4 ps from the slice pin at SS), while a band group's
+# registers lie within 23 ps of each other at the tree step, so such a group
+# ends before the slices' latest register and raises neither the insertion
+# delay nor the skew. On slice-route-9 with the limit at 10 ps, one group
+# 10.9 ps late delayed all eight slice pins by a buffer (slice total 456.2 to
+# 479.3 ps), and the band with them.
+set late_limit 20.0
 set step 14.0
 set previous {}
 for {set round 1} {$round <= 10} {incr round} {
@@ -202,7 +211,7 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set changes $root [list $off $steps]
     } elseif {[remove_delay $root $steps]} {
       dict set changes $root [list $off [expr {-$steps}]]
-    } else {
+    } elseif {$off > $late_limit} {
       set late [expr {max($late, $off)}]
     }
   }
