@@ -11,5 +11,9 @@ set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] eco_prepare.tc
 # 5 um nearer than its own
 set ::env(ECO_CLOCK_SLEW) 60
 set ::env(ECO_CLOCK_NEARER) 5
+# A slice pin that the trunk reaches more than 5 ps before the latest slice pin gets BUFx2
+# ahead of it, as long as it stays within 3 ps past the latest (eco_slice_pins.tcl)
+set ::env(ECO_SLICE_PIN_SPREAD) 5
+set ::env(ECO_SLICE_PIN_OVER) 3
 set ::env(ECO_GRID) [file join [file dirname [info script]] eco_grid.tcl]
 source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
