@@ -12,8 +12,12 @@ set ::env(ECO_STRAIGHTEN) [file join [file dirname [info script]] eco_prepare.tc
 set ::env(ECO_CLOCK_SLEW) 60
 set ::env(ECO_CLOCK_NEARER) 5
 # A slice pin that the trunk reaches more than 5 ps before the latest slice pin gets BUFx2
-# ahead of it, as long as it stays within 3 ps past the latest (eco_slice_pins.tcl)
+# ahead of it, as long as it stays within 10 ps past the latest (eco_slice_pins.tcl). The
+# band's latest register came 9.7 ps after the slices' latest in top-route-14, so a slice
+# moved up to 10 ps past the latest slice pin does not set the insertion delay, while each
+# early slice moved raises the earliest sink, which sets the skew. A BUFx2 adds about 23 ps
+# there, so with 3 ps the pins 14 to 16 ps early stayed where they were.
 set ::env(ECO_SLICE_PIN_SPREAD) 5
-set ::env(ECO_SLICE_PIN_OVER) 3
+set ::env(ECO_SLICE_PIN_OVER) 10
 set ::env(ECO_GRID) [file join [file dirname [info script]] eco_grid.tcl]
 source $::env(WCC_ROOT)/flow/common/eco_stage.tcl
