@@ -826,7 +826,12 @@ global-route column of its own. The tree step builds only the nets
 below those gates and runs. After the tree is built, every group of band
 registers is delayed by chains of LVT BUFx2 (RVT where a last trim is
 needed) at the group to the slices' own total, which is the slice pins'
-arrival plus the slice registers' mean arrival from their pin. From then on
+arrival plus the slice registers' mean arrival from their pin. A group may
+stay up to 20 ps after that total where it has no delay left to take out;
+only a group later than that delays every slice pin by the same chain. The
+slices' latest register comes about 57 ps after their mean, and a band
+group's registers lie within 23 ps of each other, so such a group still ends
+before the slices' latest register. From then on
 every cell of the trunk, arms, feeders, chains and runs is fixed in place,
 so that no later legalizing moves a pin of a trunk net, and the run stops
 before detailed routing if a trunk net's global route leaves M6 and M7.
@@ -854,11 +859,27 @@ buffer is at least 5 um nearer than its own; both leaves carry the same
 clock. In top-route-14 it moved one pin, which top-route-12's leaf had
 reached over 104 um of M2 and M3.
 
+The routed trunk reaches the slice pins up to about 30 ps apart, where the
+tree step's estimate reads them within 17 ps (top-route-14: 278.4 to
+306.6 ps), and since every sink of a slice lies behind its pin, that spread
+adds to the skew in full. The eco stage therefore times the slice pins on the
+extracted routed database at the slow corner, and puts LVT BUFx2 (about 23 ps
+each) between each pin that is more than 5 ps before the latest slice pin and
+the trunk buffer under it, as many as keep the pin within 10 ps past the
+latest. The band's latest register ends about 10 ps after the slices' latest,
+so a slice moved that far does not set the insertion delay.
+
 Inside the slice, a root buffer at the ``mclk`` pin feeds one BUFx16f for each
 third of the slice's height. Those drive the slice's 23 clock gates and one
 root buffer for the ungated flops of their third, and the tree step builds
 only the trees below the gates and those roots, with BUFx12 leaves of at
-most 20 flops. The tree step balances each gate's tree on its own, so after
+most 20 flops. The root net and the three band nets route on M5 and M6 at
+three times the minimum width and twice the minimum spacing. At the minimum
+width (slice-route-8) the root net ran 154 um, 37 um of it on M2 and M3, and
+took 54.6 ps of wire delay to the middle band's buffer, whose input then saw
+a 165 ps transition; the root and band stages took 141.7 ps of the 309.4 ps
+from the pin to the latest register. With the wide nets (slice-route-9) the
+latest register is at 274.3 ps. The tree step balances each gate's tree on its own, so after
 it every leaf that is more than 30 ps earlier than the latest leaf gets a
 BUFx2 ahead of it, in rounds until none is, and so does every flop that a
 tree buffer drives beside other buffers. The ten macros are taken off the

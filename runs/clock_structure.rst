@@ -274,3 +274,73 @@ route, which this time left ``clock_trunk_2`` and ``clock_half0_1`` on M6), read
 115.2 ps on its final layout: within 0.1 ps of top-route-7 before its eco stage. The trunk's
 wires therefore decide about 20 ps of the insertion delay, and the eco stage's full detailed
 route should keep them as they were routed.
+
+Fourth structure: wide slice root nets, band late limit, slice pin chains
+-------------------------------------------------------------------------
+
+Where top-route-14 with slice-route-8 lost its time, read on the sign-off parasitics at SS: the
+slices' latest register (603.5 ps across both levels) was 306.6 ps of trunk and 309.4 ps of
+slice tree, and inside the slice 141.7 ps of that lay before the clock gates. The slice's root
+net, from ``clock_root_buffer`` at the pin to the three band buffers and the macro buffer,
+routed 154 um at the minimum width, 37 um of it on M2 and M3, and took 54.6 ps of wire delay
+to ``clock_band1_buffer``, whose input then saw a 165 ps transition (51.3 ps through it)::
+
+    mclk (in)                                   9.4
+    clock_root_buffer/Y     BUFx16f   26.4     35.8
+    clock_band1_buffer/A    wire      54.6     90.4   slew 165.3
+    clock_band1_buffer/Y    BUFx16f   51.3    141.7
+    u_merge.u_gate_s2.u_icg/GCLK      37.6    187.8
+    ... two tree levels and the BUFx12 leaf  301.0
+
+The skew's low end was the earliest slices' macros (slice 6, 509.9 ps), and the routed trunk
+reached the slice pins 28.2 ps apart (278.4 to 306.6 ps), where the tree step's estimate had
+read them within 16.7 ps; every sink of a slice lies behind its pin, so that spread counted in
+full.
+
+The fourth structure changes three things, each at its cause:
+
+1. The slice's root and band nets route on M5 and M6 at three times the minimum width and
+   twice the spacing (``flow/wcc_slice/grt_clock_layers.tcl``), which the tree step's own
+   estimate does not see.
+2. The top's band balance lets a group stay up to 20 ps after the slices' total where it has
+   no delay buffer left to take out (``flow/wcc_top/cts_balance.tcl``). On slice-route-9's
+   views, with the limit at 10 ps, one group 10.9 ps late (``u_port1/u_head_gate``) had put a
+   BUFx2 ahead of all eight slice pins and raised the total from 456.2 to 479.3 ps, and the
+   band with it.
+3. The top's eco stage puts LVT BUFx2 ahead of each slice pin that the routed trunk reaches
+   more than 5 ps before the latest slice pin, as many as keep it within 10 ps past the latest
+   (``flow/wcc_top/eco_slice_pins.tcl``).
+
+slice-route-9
+~~~~~~~~~~~~~
+
+The slice from its global-route stage on slice-route-8's tree (synthesis, floorplan,
+placement and tree stamped by content; the settings file changed only by the global-route
+hook), at 6 threads: global route 430 s, detailed route 4,412 s (0 violations; six Rect Only
+markers on the wide M5 wire of ``clock_band0`` and ``clock_band2`` were cleared in the last
+iteration), eco 228 s (nothing to repair), finish 215 s. The root net came out with 106.4 um
+on M5, 29.4 um on M6 and 1.6 um below M5 for pin access. Clock latency from the slice's own
+pin, SS late (``scripts/clock_latency.tcl``, slice session, final netlist and SPEF)::
+
+                         slice-route-8          slice-route-9
+    registers            252.4 to 309.4 ps      225.1 to 274.3 ps
+    macros               244.6 to 270.8 ps      208.8 to 223.4 ps
+    all sinks, spread    64.8 ps                65.5 ps
+    mean register (views, nominal)   248.3 ps   217.4 ps
+
+Whole sign-off of slice-route-9 (``signoff run --record``, 2 cores, 2,400 s)::
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +1.7 ps at SS (+13.4 ps in slice-route-8), hold +7.9 ps at FF (+1.6 ps), clock slew
+37.8 ps at TT (55.4 ps), IR drop 0.49% on VDD, 76.5 mW, cell area 3,990.9 um2 and 29 of 30
+mutants caught. Hold buffers (``scripts/hold_buffers.py``): 2,480 on the final layout (973 on
+input ports, 772 scan, 735 functional), against 2,768 in slice-route-8. The setup margin fell
+because the wide nets moved the three bands' arrival apart from what the tree step's delay
+buffers were placed for: the worst path now launches under ``clock_band2`` (69.3 ps through
+the band buffer) and captures under ``clock_band1`` (55.8 ps).
+
+A clean ``make signoff`` from an empty ``build/`` at the previous commit (``1d6a312``) was
+stopped by hand after its slice steps, to give its cores to this structure's top: in 5,119 s
+it rebuilt slice-route-8 with a final netlist and DEF byte-identical to the release's, and
+its slice views were identical too.

@@ -22,18 +22,18 @@ wcc_slice,bench_writes_in_100_cycles_after_flush,93
 wcc_slice,bench_writes_per_kcycle,2000
 wcc_slice,bench_writes_per_kcycle_window_end_ns,1405
 wcc_slice,bench_writes_per_kcycle_window_start_ns,263
-wcc_slice,cell_area_um2,4004.38
+wcc_slice,cell_area_um2,3990.87
 wcc_slice,core_area_um2,11908.2
 wcc_slice,die_area_um2,12394
 wcc_slice,excepted_endpoints,0
 wcc_slice,exceptions,2
-wcc_slice,hold_slack_ns,0.001643
+wcc_slice,hold_slack_ns,0.007946
 wcc_slice,period_ns,1.142
-wcc_slice,power_mw,76.4802
-wcc_slice,setup_slack_ns,0.013415
+wcc_slice,power_mw,76.4729
+wcc_slice,setup_slack_ns,0.001667
 wcc_slice,synth_cells,22944
 wcc_slice,timed_endpoints,25362
-wcc_slice,wire_length_um,229805
+wcc_slice,wire_length_um,234047
 wcc_top,bench_cycles,2059
 wcc_top,bench_empty_flush_ack_cycles,10
 wcc_top,bench_evict_writes_per_kcycle,400
