@@ -341,6 +341,6 @@ buffers were placed for: the worst path now launches under ``clock_band2`` (69.3
 the band buffer) and captures under ``clock_band1`` (55.8 ps).
 
 A clean ``make signoff`` from an empty ``build/`` at the previous commit (``1d6a312``) was
-stopped by hand after its slice steps, to give its cores to this structure's top: in 5,119 s
+stopped after its slice steps, to give its cores to this structure's top: in 5,119 s
 it rebuilt slice-route-8 with a final netlist and DEF byte-identical to the release's, and
 its slice views were identical too.
