@@ -349,3 +349,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,168.2
      - `top routing <top_route.rst>`_
+   * - slice-route-9
+     - wcc_slice
+     - GDS from slice-route-8's tree with the root and band clock nets on M5 and M6 at three times the width (fourth clock structure); whole sign-off, SIGNOFF PASS; latest register 274.3 ps from the pin (309.4 ps in slice-route-8)
+     - +1.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,990.9
+     - `clock structure <clock_structure.rst>`_
