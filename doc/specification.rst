@@ -980,6 +980,15 @@ trunk and slice tree alone. After three structures both caps are missed. The
 best insertion delay and the best skew of the third structure are
 top-route-14's; the second structure's skew was 101.3 ps, at 657.0 ps.
 
+The fourth structure takes the time where top-route-14 lost it: the slice's
+root and band nets at three times the width (slice-route-9: latest register
+274.3 ps from the pin, macros 208.8 to 223.4 ps, against 309.4 and 244.6 to
+270.8 ps), the band balance's 20 ps late limit, and the eco stage's slice pin
+chains. Before its eco stage, top-route-15 with slice-route-9 read 586.8 ps
+of insertion delay, under the cap, and 112.7 ps of skew, over it, with the
+slice pins still 28.1 ps apart (clock latency script on the routed database).
+The final layout's figures are not yet measured.
+
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds
 about 20 ps, which is less than the 30 ps window, and the rounds stop after

@@ -344,3 +344,64 @@ A clean ``make signoff`` from an empty ``build/`` at the previous commit (``1d6a
 stopped after its slice steps, to give its cores to this structure's top: in 5,119 s
 it rebuilt slice-route-8 with a final netlist and DEF byte-identical to the release's, and
 its slice views were identical too.
+
+top-route-15
+~~~~~~~~~~~~
+
+The top on slice-route-9's views, from synthesis (the slice's timing views are part of the
+top's synthesis key), at the pinned 8 threads in the trial's build folder: synthesis to
+placement 8 minutes, tree 200 s, global route 697 s, detailed route 5,321 s (0 violations),
+then the eco stage (from 04:43) and finish. The synthesized netlist differs from top-route-14's only in
+the source paths of its attributes.
+
+The tree step's balance, with the late limit at 20 ps, left the total at 456.2 ps (four
+rounds, 135 delay buffers for 45 groups, no chain ahead of the slice pins); its report put
+the band's registers at 571.6 to 606.4 ps nominal (633.1 ps in top-route-14) and the slices'
+registers at about 568.9 ps nominal (599.8 ps). The latest groups are the stream ports' and
+the flush queue's clock gates, 7.0 to 10.9 ps after the total with no delay buffer ahead of
+them: the band's own floor. The global route's repair left setup at +7.5 ps with its 20 ps
+margin and added 381 hold buffers (124 in top-route-14).
+
+Clock latency script on the routed database before the eco stage (netlist and SPEF written
+from ``5_route_routed.odb``), SS late::
+
+    flat     SS     all                    48275     586.8     474.1    112.7
+    flat     SS     top registers           5075     586.8     524.5     62.3
+    flat     SS     slice registers        43040     568.1     490.4     77.7
+    flat     SS     macros                   160     517.3     474.1     43.2
+    top      SS     slice clock pins           8     306.6     278.5     28.1
+
+The insertion delay met its cap (586.8 ps, at ``u_port0/launch_data[93]``); the skew did not
+(112.7 ps), since the slices' macros moved earlier with their registers while the slice pins
+kept top-route-14's spread, and slice 6's earliest macro (474.1 ps) set the low end.
+
+The eco stage's slice pin step, in the repair session of the functional mode::
+
+    eco: slice pins: u_slice0/mclk at 306.0 ps, 0.6 ps before the latest, left
+    eco: slice pins: u_slice1/mclk from 291.9 to 314.6 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: u_slice2/mclk from 292.4 to 315.2 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: u_slice3/mclk at 306.6 ps, 0.0 ps before the latest, left
+    eco: slice pins: u_slice4/mclk from 290.3 to 313.2 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: u_slice5/mclk from 279.1 to 301.8 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: u_slice6/mclk from 278.5 to 301.2 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: u_slice7/mclk from 290.0 to 312.9 ps with 1 buffers (latest 306.6 ps)
+    eco: slice pins: 6 buffers added ahead of the slice pins
+
+A second BUFx2 on slices 5 and 6 would have taken them to about 324.5 ps, past the 10 ps
+allowance, so it was taken out again. The shift mode's session found every moved pin already
+behind a chain. The stage's repair sessions, before the full detailed route that the stage
+ends with::
+
+    eco: start  func  slow setup     1.3 ps (TNS      0.0)  hold    28.1 ps (TNS      0.0)
+    eco: start  func  fast setup   268.5 ps (TNS      0.0)  hold    -4.9 ps (TNS     -6.4)
+    eco: func: 11 hold buffers, 6 setup buffers, 0 resized, 0 Vt-swapped
+    eco: repaired func  slow setup    21.9 ps (TNS      0.0)  hold    28.1 ps (TNS      0.0)
+    eco: repaired func  fast setup   268.5 ps (TNS      0.0)  hold     5.0 ps (TNS      0.0)
+    eco: shift: 2 hold buffers, 0 setup buffers, 0 resized, 0 Vt-swapped
+    eco: repaired shift fast setup  1058.4 ps (TNS      0.0)  hold     6.5 ps (TNS      0.0)
+
+With the slice pins at 301.2 to 315.2 ps and everything else as before the stage, the
+earliest sink would come to about 497 ps (slice 6's macros) and the latest stay the band's
+586.8 ps: about 90 ps of skew. That is an estimate from the figures above, not a measurement;
+the final layout's figures come from the clock latency script once the stage's detailed route
+and the finish have run.

@@ -359,3 +359,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 3,990.9
      - `clock structure <clock_structure.rst>`_
+   * - top-route-15 (trial)
+     - wcc_top
+     - detailed route on slice-route-9's views with the band's late limit at 20 ps (fourth clock structure); before the eco stage the clock latency script reads 586.8 ps of insertion delay (met) and 112.7 ps of skew (missed); eco stage with the slice pin step then running
+     - +1.3
+     - 0
+     - -4.9
+     - 0
+     - 0
+     -
+     - `clock structure <clock_structure.rst>`_

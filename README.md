@@ -14,6 +14,8 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 **Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
+**Fourth clock structure, in progress.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). Its top, top-route-15, read 586.8 ps of insertion delay (under the cap) and 112.7 ps of skew (over it) on the routed database before its eco stage; the eco stage, whose slice pin step narrowed the slice pins from 28.1 to 14.0 ps apart in its timing, had not finished when this was written, so the final layout is neither measured nor signed off. These layouts are not a release, and `make signoff` from an empty `build/` now builds them, not release 1.1's.
+
 ## Targets and results
 
 Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures marked
@@ -99,11 +101,22 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   slices' own latest register is at 603.5 ps (trunk to the slice pins, then the slice tree),
   so the insertion delay misses without the band; the skew runs from the slices' earliest
   macro (509.9 ps) to the taps' registers (runs/clock_structure.rst, runs/top_route.rst).
+  The fourth structure's top, top-route-15, meets the insertion delay before its eco stage
+  (586.8 ps) and misses the skew there (112.7 ps); its final layout is not yet measured.
+- slice-route-9's setup margin is +1.7 ps at SS (+13.4 ps in slice-route-8): the wide root
+  and band nets moved the three bands' arrival apart from what the tree step's delay buffers
+  were placed for, and the tree step's wire estimate does not see the wide nets.
+- The eco stage's slice pin step, like its clock leaf step, runs inside the repair sessions,
+  so it is skipped when no mode needs a timing repair. It adds whole BUFx2 (about 23 ps at
+  SS), so a pin stays up to 23 ps early where one more buffer would take it more than 10 ps
+  past the latest slice pin.
+- A clean `make signoff` from an empty `build/` at `1d6a312` was stopped after its slice
+  steps, which rebuilt slice-route-8 with a byte-identical final netlist and DEF, to give
+  its cores to the fourth structure. No run has yet rebuilt top-route-14 in one go.
 - top-route-14 has not been rebuilt in one run from an empty `build/`. Its synthesis,
   floorplan and placement are byte-identical to release 1.0's clean rebuild; its clock tree,
-  routes, eco and finish ran stage by stage in a trial's build folder with the flow now on
-  the main line. That a clean `make signoff` reproduces it is expected (the stages repeat
-  exactly at a fixed thread count) but has not been shown.
+  routes, eco and finish ran stage by stage in a trial's build folder with release 1.1's
+  flow (commit `1d6a312`).
 - The trunk layer check passes on top-route-14 (52 nets, 0 failures); release 1.0's
   top-route-10 failed it on five band feeder nets (4.8 to 20.2 um below M6).
 - Writes that each evict a line run at 2 writes in 5 cycles per slice (400 per 1,000 cycles in
