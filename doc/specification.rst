@@ -987,7 +987,11 @@ root and band nets at three times the width (slice-route-9: latest register
 chains. Before its eco stage, top-route-15 with slice-route-9 read 586.8 ps
 of insertion delay, under the cap, and 112.7 ps of skew, over it, with the
 slice pins still 28.1 ps apart (clock latency script on the routed database).
-The final layout's figures are not yet measured.
+The eco stage put one BUFx2 ahead of six slice pins, and the final layout
+reads 586.3 ps and 85.6 ps, both under their caps, with the slice pins 14.1 ps
+apart (clock latency script on the final layout). The latest sink is a band
+register of the stream ports, 6.1 ps after the slices' latest register
+(580.2 ps), and the earliest is slice 6's macros (500.7 ps).
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

@@ -351,7 +351,7 @@ top-route-15
 The top on slice-route-9's views, from synthesis (the slice's timing views are part of the
 top's synthesis key), at the pinned 8 threads in the trial's build folder: synthesis to
 placement 8 minutes, tree 200 s, global route 697 s, detailed route 5,321 s (0 violations),
-then the eco stage (from 04:43) and finish. The synthesized netlist differs from top-route-14's only in
+eco stage 5,819 s, finish 586 s. The synthesized netlist differs from top-route-14's only in
 the source paths of its attributes.
 
 The tree step's balance, with the late limit at 20 ps, left the total at 456.2 ps (four
@@ -400,8 +400,38 @@ ends with::
     eco: shift: 2 hold buffers, 0 setup buffers, 0 resized, 0 Vt-swapped
     eco: repaired shift fast setup  1058.4 ps (TNS      0.0)  hold     6.5 ps (TNS      0.0)
 
-With the slice pins at 301.2 to 315.2 ps and everything else as before the stage, the
-earliest sink would come to about 497 ps (slice 6's macros) and the latest stay the band's
-586.8 ps: about 90 ps of skew. That is an estimate from the figures above, not a measurement;
-the final layout's figures come from the clock latency script once the stage's detailed route
-and the finish have run.
+The stage's full detailed route reached 0 violations, and its last timing::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  1.3 (0.0)              24.7 (0.0)             28.1 (0.0)             27.6 (0.0)
+    eco: func   fast  268.5 (0.0)            267.8 (0.0)            -4.9 (-6.4)            4.6 (0.0)
+    eco: shift  slow  976.8 (0.0)            977.2 (0.0)            35.0 (0.0)             34.9 (0.0)
+    eco: shift  fast  1058.4 (0.0)           1058.5 (0.0)           -2.1 (-3.9)            6.0 (0.0)
+    eco: in all 13 hold buffers, 6 setup buffers, 0 resized, 0 Vt-swapped
+    eco: 0 routing violations, 5800 s
+
+Clock latency script on the final layout (``6_final.v`` and ``6_final.spef`` of both levels),
+SS late, 06:31 to 06:35::
+
+    flat     SS     all                    48275     586.3     500.7     85.6
+    flat     SS     top registers           5075     586.3     524.4     61.9
+    flat     SS     slice registers        43040     580.2     517.0     63.2
+    flat     SS     macros                   160     529.4     500.7     28.7
+    top      SS     slice clock pins           8     316.1     302.0     14.1
+    slice    SS     all                     5400     274.3     208.8     65.5
+    CLOCK LATENCY PASS
+
+Both caps are met on the final layout: 586.3 ps of insertion delay (595 ps) and 85.6 ps of
+skew (100 ps), with the latest sink in the band (``u_port0/launch_data[155]``) and the
+earliest at slice 6's macros. The slice pins came out 14.1 ps apart, as the eco stage's own
+timing had read (14.0 ps). The trunk layer check passes (52 nets, 0 failures), and the top's
+final database has 6,110 hold buffers (2,385 on input ports, 1,513 scan, 2,212 functional;
+5,895 in top-route-14).
+
+The final top-route-15 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
+
+.. image:: pictures/wcc_top_route15.png
+   :width: 800
+
+Not yet read when this record was written: the top's whole sign-off, flat timing and the
+scan shifts on these layouts, and a clean ``make signoff`` from an empty ``build/``.

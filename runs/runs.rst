@@ -361,10 +361,10 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - `clock structure <clock_structure.rst>`_
    * - top-route-15 (trial)
      - wcc_top
-     - detailed route on slice-route-9's views with the band's late limit at 20 ps (fourth clock structure); before the eco stage the clock latency script reads 586.8 ps of insertion delay (met) and 112.7 ps of skew (missed); eco stage with the slice pin step then running
-     - +1.3
+     - GDS on slice-route-9's views with the band's late limit at 20 ps and the eco stage's slice pin step (fourth clock structure); clock latency 586.3 / 85.6 ps (pass; 586.8 / 112.7 ps before the eco stage), trunk layers pass
+     - +24.7
      - 0
-     - -4.9
+     - +4.6
      - 0
      - 0
      -

@@ -14,7 +14,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 **Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
-**Fourth clock structure, in progress.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). Its top, top-route-15, read 586.8 ps of insertion delay (under the cap) and 112.7 ps of skew (over it) on the routed database before its eco stage; the eco stage, whose slice pin step narrowed the slice pins from 28.1 to 14.0 ps apart in its timing, had not finished when this was written, so the final layout is neither measured nor signed off. These layouts are not a release, and `make signoff` from an empty `build/` now builds them, not release 1.1's.
+**Fourth clock structure.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 meets both clock caps on its final layout: 586.3 ps of insertion delay and 85.6 ps of skew at SS (clock latency script, which passes), and its trunk layer check and Vt census pass. When this was written, the top's whole sign-off, flat timing and the scan shifts of these layouts were still running, and no clean `make signoff` had built them, so they are neither signed off nor a release. `make signoff` from an empty `build/` now builds them, not release 1.1's.
 
 ## Targets and results
 
@@ -36,7 +36,9 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | mclk setup and hold, top | as above | setup +11.8 ps at SS and hold +7.6 ps at FF, met in both modes at SS, TT and FF; 5,895 hold buffers (2,079 on input ports, 1,369 on scan, 2,447 functional; 6,399 in top-route-10) | top-route-14 |
 | Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +13.4 ps, func FF hold +6.0 ps, +19.4 ps hold across the boundary at FF (-0.1 ps on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-14 with slice-route-8 |
 | Insertion delay | at most 595 ps across both levels | 613.2 ps late at SS at the latest register; the slices' own latest register is at 603.5 ps (631.9 ps in top-route-10, 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-14 with slice-route-8 |
+| Insertion delay, fourth structure | at most 595 ps across both levels | 586.3 ps late at SS at the latest register (a band register of the stream ports; the slices' latest at 580.2 ps); 586.8 ps before the eco stage | top-route-15 with slice-route-9 |
 | Skew across both levels | at most 100 ps | 103.3 ps at SS (122.0 ps in top-route-10; 101.3 ps with the second structure, top-route-4, at 657.0 ps of insertion delay); missed after three structures | top-route-14 with slice-route-8 |
+| Skew, fourth structure | at most 100 ps | 85.6 ps at SS, from slice 6's macros (500.7 ps); 112.7 ps before the eco stage's slice pin step | top-route-15 with slice-route-9 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels | slice-route-8, top-route-14 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
@@ -101,8 +103,12 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   slices' own latest register is at 603.5 ps (trunk to the slice pins, then the slice tree),
   so the insertion delay misses without the band; the skew runs from the slices' earliest
   macro (509.9 ps) to the taps' registers (runs/clock_structure.rst, runs/top_route.rst).
-  The fourth structure's top, top-route-15, meets the insertion delay before its eco stage
-  (586.8 ps) and misses the skew there (112.7 ps); its final layout is not yet measured.
+  The fourth structure meets both on top-route-15 with slice-route-9 (586.3 ps and 85.6 ps),
+  whose whole sign-off and clean rebuild were not finished when this was written.
+- The fourth structure's layouts (slice-route-9, top-route-15) are not yet signed off: the
+  top's whole sign-off, flat timing and both scan shifts had not ended when this was written,
+  and no clean `make signoff` from an empty `build/` (about five and a half hours) has built
+  them. Release 1.1 stays the hand-off.
 - slice-route-9's setup margin is +1.7 ps at SS (+13.4 ps in slice-route-8): the wide root
   and band nets moved the three bands' arrival apart from what the tree step's delay buffers
   were placed for, and the tree step's wire estimate does not see the wide nets.
