@@ -433,5 +433,22 @@ The final top-route-15 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
 .. image:: pictures/wcc_top_route15.png
    :width: 800
 
-Not yet read when this record was written: the top's whole sign-off, flat timing and the
-scan shifts on these layouts, and a clean ``make signoff`` from an empty ``build/``.
+The sign-off steps of ``make signoff`` then ran one by one over these layouts (the slice's
+whole sign-off above stood for its step): Vt census of the four netlists, trunk layers, hold
+buffers, four-state check and both scan shifts pass. The top's whole sign-off
+(``signoff run --record``, 8 cores) fails one check so far::
+
+    FAIL  ir           1 of 2 items passed, 1166 s
+            fail drop/VDD: 3.3875 % (at most 2), 21.3 mV at u_tap7/place20863 (813.834, 141.21)
+
+Cause, read on the final database and sign-off's voltage map: the worst VDD points all lie
+on the band's lowest row east of x = 813 um (y = 141.21 um), below the band's first M5
+straps (from y = 141.73 um), where the row's M2 rail is fed only from afar. top-route-14 had
+two narrow M7 channel straps at the core's east end there; top-route-15's grid has none,
+because slice-route-9's abstract is wider: its router ran a few signal nets in the 1.08 um
+margin outside the slice's core (``net3987`` at x = 90.204 um), so the abstract's
+obstruction now reaches x = 90.851 um instead of 90.18 um, and the top's power grid
+generator laid the strips between the slices and at the core's ends out differently. The
+fix belongs to the grid (straps over the band's lowest row at the core's ends) or to the
+slice (no routing outside its core), and needs a new run of the top from its floorplan.
+Flat timing and the rest of the top's sign-off had not ended when this was written.
