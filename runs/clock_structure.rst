@@ -443,12 +443,14 @@ buffers, four-state check and both scan shifts pass. The top's whole sign-off
 
 Cause, read on the final database and sign-off's voltage map: the worst VDD points all lie
 on the band's lowest row east of x = 813 um (y = 141.21 um), below the band's first M5
-straps (from y = 141.73 um), where the row's M2 rail is fed only from afar. top-route-14 had
-two narrow M7 channel straps at the core's east end there; top-route-15's grid has none,
-because slice-route-9's abstract is wider: its router ran a few signal nets in the 1.08 um
-margin outside the slice's core (``net3987`` at x = 90.204 um), so the abstract's
-obstruction now reaches x = 90.851 um instead of 90.18 um, and the top's power grid
-generator laid the strips between the slices and at the core's ends out differently. The
-fix belongs to the grid (straps over the band's lowest row at the core's ends) or to the
-slice (no routing outside its core), and needs a new run of the top from its floorplan.
+straps (from y = 141.73 um), where the row's M2 rail is fed only from afar. In top-route-14
+the VDD M5 strap at x = 816.37 um ran the core's full height beside slice 7 and had a via
+stack down to that row's rail at (816.38, 141.21); in top-route-15 it starts at
+y = 141.73 um. slice-route-9's abstract is wider: its router ran a few signal nets in the
+1.08 um margin outside the slice's core (``net3987`` at x = 90.204 um), so the abstract's
+obstruction now reaches x = 90.851 um instead of 90.18 um and covers that strap's place
+beside slice 7, and the top's power grid generator left the strap out there. The fix belongs
+to the grid (a strap over the band's lowest row at the core's ends that does not depend on
+the slice's outline) or to the slice (no routing outside its core), and needs a new run of
+the top from its floorplan.
 Flat timing and the rest of the top's sign-off had not ended when this was written.

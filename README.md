@@ -107,8 +107,9 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   whose whole sign-off and clean rebuild were not finished when this was written.
 - The fourth structure's layouts (slice-route-9, top-route-15) are not signed off. The top's
   whole sign-off fails its IR drop check: 3.39% on VDD at the band's lowest row at the core's
-  east end, where top-route-15's grid lost two channel straps because slice-route-9's abstract
-  grew by 0.67 um (its router used the margin outside its core); a grid or slice change and a
+  east end, where top-route-15's grid lost the M5 strap beside slice 7 that fed that row,
+  because slice-route-9's abstract grew by 0.67 um over it (its router used the margin outside
+  its core); a grid or slice change and a
   top run from the floorplan are needed (listed in signoff/pending). Flat timing and the rest
   of the top's sign-off had not ended when this was written, and no clean `make signoff` from
   an empty `build/` (about five and a half hours) has built these layouts. Release 1.1 stays
