@@ -453,4 +453,10 @@ beside slice 7, and the top's power grid generator left the strap out there. The
 to the grid (a strap over the band's lowest row at the core's ends that does not depend on
 the slice's outline) or to the slice (no routing outside its core), and needs a new run of
 the top from its floorplan.
-Flat timing and the rest of the top's sign-off had not ended when this was written.
+Flat timing across both levels passes (``scripts/flat_timing.sh``, 864 s): func SS setup
++1.7 ps (inside slice 4, the path that sets slice-route-9's own margin), func FF hold
++4.6 ps, boundary setup +29.7 ps at SS and boundary hold +24.3 ps at FF; hold inside the
+slices reads the same flat as alone; the slice inputs' earliest arrival after the slices'
+mean register is -2.7 ps (band), -21.6 ps (drain) and -9.8 ps (scan) at worst, within the
+slice's minimum input delays (-14, -35 and -26 ps). The top's sign-off passes every other
+check it had ended when this was written (mutants included); its DRC was still running.
