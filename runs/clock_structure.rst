@@ -458,5 +458,11 @@ Flat timing across both levels passes (``scripts/flat_timing.sh``, 864 s): func 
 +4.6 ps, boundary setup +29.7 ps at SS and boundary hold +24.3 ps at FF; hold inside the
 slices reads the same flat as alone; the slice inputs' earliest arrival after the slices'
 mean register is -2.7 ps (band), -21.6 ps (drain) and -9.8 ps (scan) at worst, within the
-slice's minimum input delays (-14, -35 and -26 ps). The top's sign-off passes every other
-check it had ended when this was written (mutants included); its DRC was still running.
+slice's minimum input delays (-14, -35 and -26 ps). The top's whole sign-off (06:31 to
+07:27)::
+
+    SIGNOFF FAIL wcc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +24.7 ps at SS, hold +4.6 ps at FF, clock slew 35.4 ps at TT, DRC (3,252 s) and
+LVS clean, 629.9 mW, cell area 5,194.2 um2 and 763.3 mm of wire; its ``--record`` wrote these
+figures, and the slice's, to runs/signoff.csv. The IR drop is its only failure.

@@ -361,11 +361,11 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - `clock structure <clock_structure.rst>`_
    * - top-route-15 (trial)
      - wcc_top
-     - GDS on slice-route-9's views with the band's late limit at 20 ps and the eco stage's slice pin step (fourth clock structure); clock latency 586.3 / 85.6 ps (pass; 586.8 / 112.7 ps before the eco stage), trunk layers, flat timing and scan shifts pass; top sign-off FAIL on IR drop (3.39% VDD at the band's east end)
+     - GDS on slice-route-9's views with the band's late limit at 20 ps and the eco stage's slice pin step (fourth clock structure); clock latency 586.3 / 85.6 ps (pass; 586.8 / 112.7 ps before the eco stage), trunk layers, flat timing and scan shifts pass; top sign-off FAIL on IR drop alone (28 passed; 3.39% VDD at the band's east end), DRC and LVS clean
      - +24.7
      - 0
      - +4.6
      - 0
      - 0
-     -
+     - 5,194.2
      - `clock structure <clock_structure.rst>`_

@@ -14,7 +14,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 **Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
-**Fourth clock structure.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 meets both clock caps on its final layout: 586.3 ps of insertion delay and 85.6 ps of skew at SS (clock latency script, which passes), and its trunk layer check and Vt census pass. Flat timing across both levels, both scan shifts, the four-state check and the trunk layer check pass on them; the top's whole sign-off fails its IR drop check (3.39% on VDD at the band's east end, listed below), and no clean `make signoff` has built them, so they are neither signed off nor a release. `make signoff` from an empty `build/` now builds them, not release 1.1's.
+**Fourth clock structure.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 meets both clock caps on its final layout: 586.3 ps of insertion delay and 85.6 ps of skew at SS (clock latency script, which passes), and its trunk layer check and Vt census pass. Flat timing across both levels, both scan shifts, the four-state check and the trunk layer check pass on them; the top's whole sign-off fails only its IR drop check (28 checks pass, DRC and LVS clean; 3.39% on VDD at the band's east end, listed below), and no clean `make signoff` has built them, so they are neither signed off nor a release. `make signoff` from an empty `build/` now builds them, not release 1.1's.
 
 ## Targets and results
 
