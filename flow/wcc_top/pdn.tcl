@@ -63,8 +63,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # both: those cells were fed along the rail from the channels only and dropped 15 mV with the
 # layers above M6 taken as ideal. At 0.8 um the VDD rail was reached and the VSS rail, whose
 # lower edge lies 0.8 um above the slices, was not (top-route-4: 2.14% on VSS at y = 141.48).
+# The side halo of 0.3 um keeps the M5 straps at the core's east and west ends (0.55 to 1.09 um
+# beyond the edge slices' outlines) whatever the slice routes inside its outline. pdngen cuts a
+# strap where a slice's obstruction, grown by the halo, covers it: with 1.0 um the east end's
+# pair (x = 816.18 and 816.37 um) stood only while slice-route-8's obstruction ended at
+# 90.18 um, and slice-route-9's, which reaches 90.851 um, cut both; the band's lowest row east
+# of x = 813 um, whose VDD rail (y = 141.21 um) lies under the top halo, then hung on its M2
+# rail alone (top-route-15: 3.39% VDD there, 1.63% in top-route-14 with the strap). The slice
+# has no pins on its sides, and its own M6 pins end 1.08 um inside them.
 define_pdn_grid -name slices -macro -cells wcc_slice -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 0.7}
+  -halo {0.3 1.0 0.3 0.7}
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 -offset 44.09 \
   -number_of_straps 3
 add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 5.13
