@@ -7,17 +7,11 @@
 # drive no register, so the tree's leaf nets still reach their flops from M2.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
-# Give the trunk and its branches three times the width on M6 and M7
+# Give the trunk and its branches three times the width and twice the spacing on M6 and M7
 # This takes the trunk's wire resistance to a third over the 770 um to the farthest slice.
 # The deck forbids a width that is an even multiple of the layer's minimum (M6.W.3, M7.W.3),
 # which the double width of top-route-4 broke at 59 jogs, so the factor is odd.
-# The spacing stays the layer's own. The global router puts the channel's trunk nets into
-# one 0.57 um row of M6 (trunk, half and pair nets, up to three side by side between
-# x = 202 and 357 um); at twice the spacing three of them need 0.416 um of it, and the
-# detailed router fitted them in top-route-15 but not in top-route-16, where it took
-# clock_half0_1_out and clock_trunk_2_out down to M4 for 32 um, and the slice pins came 10 to
-# 18 ps later than in top-route-15. At the layer's spacing they need 0.352 um.
-create_ndr -name clock_trunk_rule -width {M6:M7 *3} -spacing {M6:M7 *1}
+create_ndr -name clock_trunk_rule -width {M6:M7 *3} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if { [regexp {^clock_(trunk|half|pair|slice_west|slice_east|branch|band_west|band_east)} [$net getName]] } {
@@ -28,4 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
 if { $trunk_nets == 0 } {
   utl::error FLW 931 "clock layers: no trunk net found"
 }
-puts "clock layers: $trunk_nets trunk nets on M6 and M7 at three times the width"
+puts "clock layers: $trunk_nets trunk nets on M6 and M7 at three times the width and twice the spacing"
