@@ -24,6 +24,7 @@ check() {
 }
 
 check platform flow/platform/make_platform.sh
+check trunk-layer-cases tests/trunk_layers/run.sh
 
 # Testbench and mutants beside the slice flow
 (
