@@ -466,3 +466,107 @@ slice's minimum input delays (-14, -35 and -26 ps). The top's whole sign-off (06
 with setup +24.7 ps at SS, hold +4.6 ps at FF, clock slew 35.4 ps at TT, DRC (3,252 s) and
 LVS clean, 629.9 mW, cell area 5,194.2 um2 and 763.3 mm of wire; its ``--record`` wrote these
 figures, and the slice's, to runs/signoff.csv. The IR drop is its only failure.
+
+top-route-16
+~~~~~~~~~~~~
+
+The top on slice-route-9's views again, from its floorplan, with the slices' side halo of the
+power grid at 0.3 um (runs/top_ir.rst, section End straps), at the pinned 8 threads in the
+trial's build folder: floorplan to placement 7 minutes, tree 200 s, global route 615 s,
+detailed route 4,668 s (0 violations), eco stage 4,939 s, finish 562 s. The tree step's
+report gives top-route-15's figures (band registers 571.6 to 606.4 ps nominal, slices'
+registers about 568.9 ps). A clean clone (commit ``5f1aa5e``, empty
+``build/``) rebuilt slice-route-9 with a byte-identical final netlist, DEF and timing and
+abstract views, and the top's synthesis, placement, tree and global route (``1_synth.odb``,
+``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``route.guide``) byte-identical to this
+run's; it was stopped in its detailed route.
+
+The routed trunk reached the slice pins 10 to 18 ps later than in top-route-15, as the eco
+stage's slice pin step read it (288.5 to 323.8 ps before its buffers, 278.5 to 306.6 ps in
+top-route-15). The global router had put the channel's trunk, half and pair nets into one
+0.57 um row of M6 (y = 2.28 to 2.85 um), up to three side by side from x = 202 to 357 um,
+in both runs. In top-route-15 the detailed router fitted the three (at y = 2.32, 2.512 and
+2.768 um); in top-route-16 it took ``clock_half0_1_out`` (18.8 um of M4, 3.3 um of M5) and
+``clock_trunk_2_out`` (13.4 um of M4, 1.8 um of M5) down between M6 pieces, and the eco
+stage's detailed route, from the same global routes, did the same. The trunk layer check
+fails on them (22.6 and 16.0 um below M6, 6 um allowed) and on one band feeder
+(``clock_band_east1_feed10_out``, 4.9 um, 4 um allowed). The eco stage put 8 BUFx2 ahead
+of six slice pins (two on slices 5 and 6), 43 hold and 8 setup buffers for func and 5 hold
+buffers for shift; its table::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  17.1 (0.0)             21.2 (0.0)             22.6 (0.0)             21.6 (0.0)
+    eco: func   fast  265.7 (0.0)            260.3 (0.0)            -13.1 (-130.3)         3.9 (0.0)
+    eco: shift  slow  975.7 (0.0)            976.4 (0.0)            23.8 (0.0)             35.1 (0.0)
+    eco: shift  fast  1057.7 (0.0)           1058.0 (0.0)           -8.7 (-47.0)           7.5 (0.0)
+
+Clock latency script on the final layout, SS late::
+
+    flat     SS     all                    48275     601.1     518.3     82.8
+    flat     SS     top registers           5075     601.1     532.9     68.2
+    flat     SS     slice registers        43040     597.8     534.6     63.2
+    flat     SS     macros                   160     546.9     518.3     28.6
+    top      SS     slice clock pins           8     333.6     322.3     11.3
+    CLOCK LATENCY FAIL (SS insertion delay 601.1 ps over 595 ps)
+
+The skew meets its cap (82.8 ps); the insertion delay misses by 6.1 ps, at a stream port's
+band register (``u_port0/launch_data[101]``).
+
+The other steps of ``make signoff``, run one by one over these layouts: Vt census of the four
+netlists, hold buffers, four-state check, both scan shifts and flat timing (1,031 s; func
+SS setup +1.7 ps inside slice 4 as before, func FF hold +3.9 ps, boundary setup +64.2 ps at
+SS and boundary hold +20.4 ps at FF) pass; trunk layers fails as above. The top's final
+database has 6,124 hold buffers (2,386 on input ports, 1,539 scan, 2,199 functional; 6,110
+in top-route-15). The top's whole sign-off (``signoff run --record``, 8 cores,
+3,329 s) failed one check, and only because the IR drop row of signoff/pending had nothing
+left to fail under::
+
+    FAIL  ir           2 of 3 items passed, 1173 s
+            fail pending/*: nothing fails under the pending row wcc_top:ir: remove the row
+    SIGNOFF FAIL wcc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the drop at 1.63% on VDD and on VSS, setup +21.2 ps at SS, hold +3.9 ps at FF, DRC on
+the deck's 312 windows and LVS clean, 629.9 mW, cell area 5,191.4 um2 and 765.4 mm of wire.
+The row was taken out and the whole sign-off run again on the same layouts.
+
+The final top-route-16 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
+
+.. image:: pictures/wcc_top_route16.png
+   :width: 800
+
+top-route-17 (trial, to the detailed route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router puts every trunk, half and pair net of the channel into one 0.57 um row of
+M6 (y = 2.28 to 2.85 um; ``route.guide`` of top-route-16), up to three side by side from
+x = 202 to 357 um, and at three times the width and twice the spacing three such wires need
+0.416 um of it. This trial took the trunk's rule to the layer's own spacing (0.352 um for
+three; commit ``5385eca``) and ran global and detailed routing from top-route-16's tree at 8
+threads in a build folder of its own (global route 641 s, detailed route 4,909 s, 0
+violations). It was judged on the routed database, before any eco stage: the netlist and
+RCX SPEF written from ``5_route_routed.odb``, the clock latency script on them at SS, and the
+trunk layer check on a DEF written from it::
+
+    flat     SS     all                    48275     603.1     484.1    119.0
+    flat     SS     top registers           5075     603.1     533.3     69.8
+    flat     SS     slice registers        43040     585.3     500.4     84.9
+    top      SS     slice clock pins           8     323.8     288.5     35.3
+    CLOCK LATENCY FAIL
+    trunk layers: FAIL, clock_half0_1_out has 22.6 um below M6, 6 um allowed for 3 pins
+    trunk layers: FAIL, clock_trunk_2_out has 15.3 um below M6, 6 um allowed for 3 pins
+
+The detailed router laid ``clock_trunk_2_out`` with top-route-16's jogs (the same
+coordinates at x = 254.46, 267.37, 295.31, 302.17 and 340.33 um), and the eight slice pins
+came out at the arrivals that top-route-16's eco stage read, to 0.1 ps, so the spacing is not the cause, and the
+change was reverted. The jogs change track within the row: M6 takes no wrong-way segment, so
+each change of track goes down to M4 and back through V4 and V5. A fix has to give the
+router fewer nets in the row, for example global routing guides that put the trunk, the
+halves and the pairs into rows of their own; no such run has been made.
+
+The trunk layer check had passed this DEF (52 nets, 0 failures): the DEF writer put each
+route as one chained statement of points and vias, and the check read only the first
+segment of each statement. It now walks every statement and fails on any word it does not
+understand (``scripts/trunk_layers.py``; cases in ``tests/trunk_layers``, which CI runs). On
+top-route-14's and top-route-16's final DEFs and on a DEF written from top-route-15's final
+database it gives the results that the first version gave on those layouts (0, 3 and 0
+failures).

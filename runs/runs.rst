@@ -369,3 +369,23 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,194.2
      - `clock structure <clock_structure.rst>`_
+   * - top-route-16 (trial)
+     - wcc_top
+     - GDS on slice-route-9's views from the floorplan, with the slices' side halo of the power grid at 0.3 um; IR drop 1.63% on each rail (3.39% on VDD in top-route-15); clock latency 601.1 / 82.8 ps (fail: the channel's trunk changed tracks through M4 and M5), trunk layers fail on 3 nets; flat timing, scan shifts and four-state check pass; the top's sign-off failed only on the stale IR pending row, and was run again
+     - +21.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 5,191.4
+     - `clock structure <clock_structure.rst>`_, `top IR drop <top_ir.rst>`_
+   * - top-route-17 (trial)
+     - wcc_top
+     - Detailed route from top-route-16's tree with the trunk's rule at the layer's spacing; the trunk came out as in top-route-16 (clock latency 603.1 / 119.0 ps before any eco stage, trunk layers fail on 3 nets); the change was reverted
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `clock structure <clock_structure.rst>`_

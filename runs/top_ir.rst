@@ -166,6 +166,44 @@ Not checked
 * The floorplan stage ran clean with this ``pdn.tcl`` in ``build/ir-dev/wcc_top`` (synthesis
   and floorplan, rc 0), and ``power_sources.tcl`` wrote the feed points from that floorplan.
 
+End straps
+----------
+
+top-route-15 failed sign-off's IR drop check on VDD alone: 21.3 mV (3.39%) at
+``u_tap7/place20863`` (813.834, 141.21), on the band's lowest row at the core's east end.
+That row's VDD rail (y = 141.21 um) lies under the slices' top halo, so the band's M5 straps
+do not reach it (they start at y = 141.727 um), and its cells are fed along the M2 rail from
+the nearest strap that comes down to it. In top-route-14 that was the VDD M5 strap at
+x = 816.372 um, which ran the core's full height between slice 7 and the core's east edge,
+with a via stack to the rail at (816.38, 141.21). pdngen cuts a core strap where a macro's
+obstruction, grown by the macro grid's halo, covers it. slice-route-9's router ran a few
+signal nets in the 1.08 um margin outside the slice's core, so the abstract's obstruction
+reaches x = 90.851 um of the slice (90.18 um in slice-route-8); from slice 7's origin at
+724.56 um plus the 1.0 um side halo that is 816.41 um, past the strap, and the end pair at
+816.18 (VSS) and 816.37 um (VDD) was cut to the clock channel below and the band above.
+
+Fix (``flow/wcc_top/pdn.tcl``): the slices' side halo is 0.3 um (``-halo {0.3 1.0 0.3 0.7}``).
+The slice's outline ends at 815.82 um, so its obstruction grown by 0.3 um stops at 816.12 um
+at most, short of both end straps, whatever the slice routes inside its outline; at the west
+end the pair at 0.78 and 0.972 um, cut in top-route-14 and -15 alike, now stands too. The
+slice has no pins on its sides, and its own M6 supply pins end 1.08 um inside them. The
+floorplan of top-route-16 has both end pairs at full height and their via stacks down to the
+row at y = 141.21 um at both ends; the M6 straps in the channel between slices 1 and 2 now
+reach 0.46 um from slice 1 and 0.44 um from slice 2 (4.25 and 2.03 um before), and 25 short
+M6 pieces a net at each end join the end straps.
+
+Judged first as before, on top-route-15's ``6_final.odb`` with its grid ripped up and rebuilt
+from the new ``pdn.tcl``, in sign-off's own analysis scripts (its per-instance power, layer
+resistances and feed points; run from a scratch folder, not committed)::
+
+                                  top-route-15      same, new grid
+    VDD worst drop                21.3 mV (3.39%)   10.2 mV (1.63%)
+    VSS worst drop                10.3 mV (1.63%)   10.3 mV (1.63%)
+
+top-route-16, the top run again from its floorplan with this grid (runs/clock_structure.rst),
+gives the same in its own sign-off's IR drop check: 10.2 mV (1.63%) on VDD and 10.3 mV
+(1.63%) on VSS at the bumps. With the slice's 0.49% the two levels add to 2.12% a rail.
+
 Pictures
 --------
 

@@ -14,7 +14,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 **Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
-**Fourth clock structure.** The flow on the main line now builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 meets both clock caps on its final layout: 586.3 ps of insertion delay and 85.6 ps of skew at SS (clock latency script, which passes), and its trunk layer check and Vt census pass. Flat timing across both levels, both scan shifts, the four-state check and the trunk layer check pass on them; the top's whole sign-off fails only its IR drop check (28 checks pass, DRC and LVS clean; 3.39% on VDD at the band's east end, listed below), and no clean `make signoff` has built them, so they are neither signed off nor a release. `make signoff` from an empty `build/` now builds them, not release 1.1's.
+**Fourth clock structure.** The flow on the main line builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 met both clock caps on its final layout (586.3 ps of insertion delay and 85.6 ps of skew at SS) but failed its IR drop check (3.39% on VDD at the band's east end). The top's power grid now keeps the M5 straps at the core's ends whatever the slice routes inside its outline (slices' side halo 0.3 um; [runs/top_ir.rst](runs/top_ir.rst), section End straps), and top-route-16, run again from the floorplan with it, drops 1.63% on each rail; but its detailed router took two trunk nets of the clock channel down to M4 and M5 to change tracks in their one global-route row, so the slice pins came 10 to 18 ps later and the clock latency script fails (601.1 ps at SS, skew 82.8 ps), as does the trunk layer check. Flat timing, both scan shifts and the four-state check pass on top-route-16 with slice-route-9. No layout of this structure passes every check yet, and no clean `make signoff` has built one, so none is signed off or a release; release 1.1 stays the hand-off.
 
 ## Targets and results
 
@@ -36,9 +36,9 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | mclk setup and hold, top | as above | setup +11.8 ps at SS and hold +7.6 ps at FF, met in both modes at SS, TT and FF; 5,895 hold buffers (2,079 on input ports, 1,369 on scan, 2,447 functional; 6,399 in top-route-10) | top-route-14 |
 | Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +13.4 ps, func FF hold +6.0 ps, +19.4 ps hold across the boundary at FF (-0.1 ps on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-14 with slice-route-8 |
 | Insertion delay | at most 595 ps across both levels | 613.2 ps late at SS at the latest register; the slices' own latest register is at 603.5 ps (631.9 ps in top-route-10, 657.0 ps with the second structure, 710.5 ps with the first); missed after three structures | top-route-14 with slice-route-8 |
-| Insertion delay, fourth structure | at most 595 ps across both levels | 586.3 ps late at SS at the latest register (a band register of the stream ports; the slices' latest at 580.2 ps); 586.8 ps before the eco stage | top-route-15 with slice-route-9 |
+| Insertion delay, fourth structure | at most 595 ps across both levels | 586.3 ps late at SS at the latest register (a band register of the stream ports; the slices' latest at 580.2 ps); 586.8 ps before the eco stage. 601.1 ps on top-route-16, whose trunk the router took through M4 and M5 | top-route-15 with slice-route-9 |
 | Skew across both levels | at most 100 ps | 103.3 ps at SS (122.0 ps in top-route-10; 101.3 ps with the second structure, top-route-4, at 657.0 ps of insertion delay); missed after three structures | top-route-14 with slice-route-8 |
-| Skew, fourth structure | at most 100 ps | 85.6 ps at SS, from slice 6's macros (500.7 ps); 112.7 ps before the eco stage's slice pin step | top-route-15 with slice-route-9 |
+| Skew, fourth structure | at most 100 ps | 85.6 ps at SS, from slice 6's macros (500.7 ps); 112.7 ps before the eco stage's slice pin step; 82.8 ps on top-route-16 | top-route-15 with slice-route-9 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels | slice-route-8, top-route-14 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
@@ -51,6 +51,7 @@ of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) an
 | Coverage | 90% of lines and branches | 100% of lines at both levels, 99.5% (top) and 98.9% (slice) of branches | CI |
 | Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS (estimate) | slice-route-8 |
 | Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate); with the slice's 0.49% the two levels add to 2.12% per rail at most | top-route-14 |
+| Static IR drop, top, fourth structure | 2%, fed at the bumps | 1.63% on VDD and 1.63% on VSS (estimate; 3.39% on VDD in top-route-15, before the grid kept the straps at the core's ends) | top-route-16 |
 | Power | | slice 76.5 mW, block 629.9 mW at SS on the workload (estimate) | slice-route-8, top-route-14 |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass, DRC also on further draws of windows (slice seeds 2 to 4, top-route-14 seeds 2 and 3; [runs/release.rst](runs/release.rst)); the top's two V7.M7.EN.1 markers of top-route-7, on pdngen's 32 nm channel straps at the core's ends, are gone since the eco stage takes those straps out | slice-route-8, top-route-14 |
 | Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-14 with slice-route-8 |
@@ -103,16 +104,28 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   slices' own latest register is at 603.5 ps (trunk to the slice pins, then the slice tree),
   so the insertion delay misses without the band; the skew runs from the slices' earliest
   macro (509.9 ps) to the taps' registers (runs/clock_structure.rst, runs/top_route.rst).
-  The fourth structure meets both on top-route-15 with slice-route-9 (586.3 ps and 85.6 ps),
-  whose whole sign-off and clean rebuild were not finished when this was written.
-- The fourth structure's layouts (slice-route-9, top-route-15) are not signed off. The top's
-  whole sign-off fails its IR drop check: 3.39% on VDD at the band's lowest row at the core's
-  east end, where top-route-15's grid lost the M5 strap beside slice 7 that fed that row,
-  because slice-route-9's abstract grew by 0.67 um over it (its router used the margin outside
-  its core); a grid or slice change and a
-  top run from the floorplan are needed (listed in signoff/pending). Flat timing passes on
-  them; no clean `make signoff` from an empty `build/` (about five and a half hours) has built
-  these layouts. Release 1.1 stays the hand-off.
+  The fourth structure met both on top-route-15 with slice-route-9 (586.3 ps and 85.6 ps),
+  whose top failed its IR drop check; on top-route-16, whose grid fixes that, the insertion
+  delay is 601.1 ps (listed in signoff/pending as clock-latency).
+- The fourth structure's layouts are not signed off. top-route-15's top failed its IR drop
+  check (3.39% on VDD at the band's east end: slice-route-9's abstract grew by 0.67 um over
+  the M5 straps at the core's east end, and the grid generator cut them). The grid now keeps
+  those straps (slices' side halo 0.3 um), and top-route-16 drops 1.63% on each rail, but there
+  the global router put the channel's trunk, half and pair nets into one 0.57 um row of M6,
+  up to three side by side, and the detailed router changed their tracks through M4 and M5
+  (32 um on two nets), so the clock latency script (601.1 ps at SS) and the trunk layer check
+  (3 nets) fail. The same routes came out at the layer's spacing in a trial (top-route-17), so
+  the spacing is not the cause; the fix still to run is global routing guides that give the
+  trunk nets rows of their own. top-route-16's whole sign-off was run a second time after its
+  first run failed only on the stale IR pending row (runs/clock_structure.rst). No clean
+  `make signoff` has built a layout of this structure: one started from an empty `build/` at
+  `5f1aa5e` rebuilt slice-route-9 (final netlist, DEF and views byte-identical) and the top up
+  to its global route (byte-identical to top-route-16's) and was stopped, and another at
+  `5385eca` was stopped in its slice's detailed route at the end of the session. Release 1.1 stays the hand-off.
+- The trunk layer check read only the first segment of each DEF routing statement, so it
+  passed a DEF written in the chained form (top-route-17's routed database, 22.6 um of a
+  trunk net below M6). It now walks every statement and fails on words it does not know;
+  its earlier results on top-route-14, -15 and -16 stand (runs/clock_structure.rst).
 - slice-route-9's setup margin is +1.7 ps at SS (+13.4 ps in slice-route-8): the wide root
   and band nets moved the three bands' arrival apart from what the tree step's delay buffers
   were placed for, and the tree step's wire estimate does not see the wide nets.
