@@ -993,6 +993,14 @@ apart (clock latency script on the final layout). The latest sink is a band
 register of the stream ports, 6.1 ps after the slices' latest register
 (580.2 ps), and the earliest is slice 6's macros (500.7 ps).
 
+The structure holds only while the trunk stays on M6. top-route-16, the same
+design with a power grid change, reads 601.1 ps and 82.8 ps on its final
+layout: the global router puts the channel's trunk, half and pair nets into
+one 0.57 um row of M6, and there the detailed router changed the tracks of two
+of them through M4 and M5, so the slice pins came 10 to 18 ps later than in
+top-route-15. The budget's trunk share assumes the trunk on M6 and M7, as the
+trunk layer check requires; the routing of that row is open.
+
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds
 about 20 ps, which is less than the 30 ps window, and the rounds stop after

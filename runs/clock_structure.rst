@@ -561,7 +561,13 @@ came out at the arrivals that top-route-16's eco stage read, to 0.1 ps, so the s
 change was reverted. The jogs change track within the row: M6 takes no wrong-way segment, so
 each change of track goes down to M4 and back through V4 and V5. A fix has to give the
 router fewer nets in the row, for example global routing guides that put the trunk, the
-halves and the pairs into rows of their own; no such run has been made.
+halves and the pairs into rows of their own. Five global-route trials on top-route-16's tree
+took M6 capacity down in some of the channel's rows (``set_global_routing_region_adjustment``,
+0.3 to 1.0, judged on the guides alone, from a scratch folder): in every one some trunk nets
+moved into the row of the channel's M6 power pair (y = 1.71 to 2.28 um) or into the row under
+the slices' lower edge (3.99 to 4.56 um), where the slices' bottom pins are reached, and none
+gave the side-by-side nets neighbouring rows of their own. None was routed in detail, and the
+flow is unchanged.
 
 The trunk layer check had passed this DEF (52 nets, 0 failures): the DEF writer put each
 route as one chained statement of points and vias, and the check read only the first
