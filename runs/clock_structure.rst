@@ -527,7 +527,17 @@ left to fail under::
 
 with the drop at 1.63% on VDD and on VSS, setup +21.2 ps at SS, hold +3.9 ps at FF, DRC on
 the deck's 312 windows and LVS clean, 629.9 mW, cell area 5,191.4 um2 and 765.4 mm of wire.
-The row was taken out and the whole sign-off run again on the same layouts.
+The row was taken out (signoff/pending) and the whole sign-off run again on the same
+layouts and the slice's report (``signoff run --record``, 8 cores, 12:14 to 13:09)::
+
+    PASS  ir           2 of 2 items passed, 1009 s
+    PASS  drc          3 of 3 items passed, 2966 s
+    SIGNOFF PASS wcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures (setup +21.2 ps, hold +3.9 ps, 629.9 mW), which ``--record`` wrote
+to runs/signoff.csv. top-route-16 with slice-route-9 therefore passes sign-off at both
+levels, but the project's clock latency script and trunk layer check fail on it, so it is
+not signed off.
 
 The final top-route-16 (``flow/common/layout_picture.sh`` on ``6_final.odb``):
 

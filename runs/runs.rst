@@ -371,7 +371,7 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - `clock structure <clock_structure.rst>`_
    * - top-route-16 (trial)
      - wcc_top
-     - GDS on slice-route-9's views from the floorplan, with the slices' side halo of the power grid at 0.3 um; IR drop 1.63% on each rail (3.39% on VDD in top-route-15); clock latency 601.1 / 82.8 ps (fail: the channel's trunk changed tracks through M4 and M5), trunk layers fail on 3 nets; flat timing, scan shifts and four-state check pass; the top's sign-off failed only on the stale IR pending row, and was run again
+     - GDS on slice-route-9's views from the floorplan, with the slices' side halo of the power grid at 0.3 um; IR drop 1.63% on each rail (3.39% on VDD in top-route-15); clock latency 601.1 / 82.8 ps (fail: the channel's trunk changed tracks through M4 and M5), trunk layers fail on 3 nets; flat timing, scan shifts and four-state check pass; the top's sign-off failed only on the stale IR pending row, and run again gave SIGNOFF PASS (29 checks, DRC and LVS clean)
      - +21.2
      - 0
      - +3.9

@@ -14,7 +14,7 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 **Status: not signed off.** Release 1.1 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-8 and top-route-14. An uninterrupted `make signoff` over them at `33160af` (seventh run, [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and `signoff run --release` at `b55df8c` gave SIGNOFF PASS at both levels (29 and 30 checks; [runs/release.rst](runs/release.rst)). Flat timing across both levels, both scan shifts, the Vt census, the trunk layer check and the four-state check pass. The block is still not signed off, because one of the project's own checks fails: the mclk insertion delay and skew across both levels, 613.2 ps and 103.3 ps at SS against 595 and 100 ps, missed after three clock structures. slice-route-8 was built from a clean clone with an empty `build/`; so were top-route-14's synthesis, floorplan and placement, whose databases are byte-identical to those of release 1.0's clean rebuild, while its clock tree, routes, eco and finish were run by the committed flow stage by stage in a trial's build folder, not in one run from an empty `build/`. Every figure below comes from these layouts unless its run says otherwise; the open items, each with its figure, are listed in [signoff/pending](signoff/pending) and below.
 
-**Fourth clock structure.** The flow on the main line builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 met both clock caps on its final layout (586.3 ps of insertion delay and 85.6 ps of skew at SS) but failed its IR drop check (3.39% on VDD at the band's east end). The top's power grid now keeps the M5 straps at the core's ends whatever the slice routes inside its outline (slices' side halo 0.3 um; [runs/top_ir.rst](runs/top_ir.rst), section End straps), and top-route-16, run again from the floorplan with it, drops 1.63% on each rail; but its detailed router took two trunk nets of the clock channel down to M4 and M5 to change tracks in their one global-route row, so the slice pins came 10 to 18 ps later and the clock latency script fails (601.1 ps at SS, skew 82.8 ps), as does the trunk layer check. Flat timing, both scan shifts and the four-state check pass on top-route-16 with slice-route-9. No layout of this structure passes every check yet, and no clean `make signoff` has built one, so none is signed off or a release; release 1.1 stays the hand-off.
+**Fourth clock structure.** The flow on the main line builds a fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)): the slice's root and band clock nets on M5 and M6 at three times the width, a 20 ps late limit in the top's band balance, and an eco stage step that puts BUFx2 ahead of the slice pins that the routed trunk reaches early. Its slice, slice-route-9, gave SIGNOFF PASS (28 checks, setup +1.7 ps, hold +7.9 ps) with its latest register 274.3 ps from the pin (309.4 ps in slice-route-8). With it, top-route-15 met both clock caps on its final layout (586.3 ps of insertion delay and 85.6 ps of skew at SS) but failed its IR drop check (3.39% on VDD at the band's east end). The top's power grid now keeps the M5 straps at the core's ends whatever the slice routes inside its outline (slices' side halo 0.3 um; [runs/top_ir.rst](runs/top_ir.rst), section End straps), and top-route-16, run again from the floorplan with it, drops 1.63% on each rail; but its detailed router took two trunk nets of the clock channel down to M4 and M5 to change tracks in their one global-route row, so the slice pins came 10 to 18 ps later and the clock latency script fails (601.1 ps at SS, skew 82.8 ps), as does the trunk layer check. The top's whole sign-off gives SIGNOFF PASS on top-route-16 (29 checks, DRC and LVS clean, setup +21.2 ps, hold +3.9 ps), and flat timing, both scan shifts and the four-state check pass on it with slice-route-9. No layout of this structure passes every check yet, and no clean `make signoff` has built one, so none is signed off or a release; release 1.1 stays the hand-off.
 
 ## Targets and results
 
@@ -116,8 +116,9 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   (32 um on two nets), so the clock latency script (601.1 ps at SS) and the trunk layer check
   (3 nets) fail. The same routes came out at the layer's spacing in a trial (top-route-17), so
   the spacing is not the cause; the fix still to run is global routing guides that give the
-  trunk nets rows of their own. top-route-16's whole sign-off was run a second time after its
-  first run failed only on the stale IR pending row (runs/clock_structure.rst). No clean
+  trunk nets rows of their own. top-route-16's whole sign-off gave SIGNOFF PASS (29 checks) when
+  run a second time, after its first run failed only on the stale IR pending row
+  (runs/clock_structure.rst). No clean
   `make signoff` has built a layout of this structure: one started from an empty `build/` at
   `5f1aa5e` rebuilt slice-route-9 (final netlist, DEF and views byte-identical) and the top up
   to its global route (byte-identical to top-route-16's) and was stopped, and another at
