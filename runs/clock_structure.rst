@@ -479,7 +479,9 @@ registers about 568.9 ps). A clean clone (commit ``5f1aa5e``, empty
 ``build/``) rebuilt slice-route-9 with a byte-identical final netlist, DEF and timing and
 abstract views, and the top's synthesis, placement, tree and global route (``1_synth.odb``,
 ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``route.guide``) byte-identical to this
-run's; it was stopped in its detailed route.
+run's; it was stopped in its detailed route. A second clean clone, at ``5385eca``, rebuilt
+slice-route-9 again with the same final netlist, DEF and views, and the top's synthesis, and
+was stopped before the top's floorplan.
 
 The routed trunk reached the slice pins 10 to 18 ps later than in top-route-15, as the eco
 stage's slice pin step read it (288.5 to 323.8 ps before its buffers, 278.5 to 306.6 ps in

@@ -122,7 +122,8 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   `make signoff` has built a layout of this structure: one started from an empty `build/` at
   `5f1aa5e` rebuilt slice-route-9 (final netlist, DEF and views byte-identical) and the top up
   to its global route (byte-identical to top-route-16's) and was stopped, and another at
-  `5385eca` was stopped in its slice's detailed route at the end of the session. Release 1.1 stays the hand-off.
+  `5385eca` rebuilt slice-route-9 again (the same three byte-identical) and the top's
+  synthesis, and was stopped before the top's floorplan. Release 1.1 stays the hand-off.
 - The trunk layer check read only the first segment of each DEF routing statement, so it
   passed a DEF written in the chained form (top-route-17's routed database, 22.6 um of a
   trunk net below M6). It now walks every statement and fails on words it does not know;
