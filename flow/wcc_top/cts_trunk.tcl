@@ -120,17 +120,41 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Put the trunk on the middle row of the clock channel, and check that its
-# M6 is clear of the supply straps there (pdn.tcl puts the channel's M6 pair
-# at the channel's foot)
+# Put the trunk on the middle row of the clock channel, the half and pair
+# buffers three rows above it and the slice buffers three rows above those,
+# so that each level's run along the channel has a global-route row (0.57 um)
+# of its own. A net whose driver and loads stand on different rows may run
+# along either: the half nets have both ends on their row, the trunk's nets
+# and the pair nets ran along their driver's row in top-route-13's first
+# global route, and the one net that took its loads' row (clock_half1_1's,
+# onto the pairs' row beside clock_pair2_1's over 152 um) now has its loads
+# on its own row. On one row, as in top-route-12, the net from clock_trunk_2
+# to the middle and the half net back west ran side by side over 204 um,
+# with clock_pair1_1's net beside them over 54 um; the detailed router
+# stepped them between tracks through M4 and M5 at a dozen places, 28.6 and
+# 11.9 um in all, and in top-route-16 again (22.6 and 16.0 um), which put the
+# slice pins 10 to 18 ps later than top-route-15's router, which fitted the
+# three. top-route-13's detailed route kept every net of the channel on M6
+# with these rows (0.5 um below it at most). Check that no M6 supply strap lies near the three rows
+# (pdn.tcl puts the channel's M6 pair at the channel's foot), and that the
+# slice buffers' row leaves one row for the branches' first buffers below
+# the slices.
 set slice_bottom [[[lindex $slices 0 1] getBBox] yMin]
 set rows [expr {($slice_bottom - [$core yMin]) / $row_height}]
 set trunk_y [expr {[$core yMin] + ($rows / 2) * $row_height}]
+set half_y [expr {$trunk_y + 3 * $row_height}]
+set pair_y [expr {$half_y + 3 * $row_height}]
+if {$pair_y + 2 * $row_height > $slice_bottom} {
+  utl::error FLW 934 "clock trunk: the clock channel ([expr {$rows}] rows) has no room for the pairs' row\
+    and the branches' row below the slices"
+}
 foreach span [strap_spans M6 [$core xMin] [$core yMin] [$core xMax] $slice_bottom] {
   lassign $span a b
-  if {$b > $trunk_y - $row_height && $a < $trunk_y + 2 * $row_height} {
-    utl::error FLW 932 "clock trunk: an M6 supply strap ([expr {$a / double($dbu)}] to\
-      [expr {$b / double($dbu)}] um) lies within a row of the trunk's row"
+  foreach row_y [list $trunk_y $half_y $pair_y] {
+    if {$b > $row_y - $row_height && $a < $row_y + 2 * $row_height} {
+      utl::error FLW 932 "clock trunk: an M6 supply strap ([expr {$a / double($dbu)}] to\
+        [expr {$b / double($dbu)}] um) lies within a row of the clock row at [expr {$row_y / double($dbu)}] um"
+    }
   }
 }
 
@@ -148,19 +172,19 @@ set branches {}
 foreach half {0 1} {
   set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [expr {([lindex $half_pins 0 0] + [lindex $half_pins end 0]) / 2}]
-  set half_net [clock_line clock_half$half $centre_net $middle $trunk_y $half_x $trunk_y]
+  set half_net [clock_line clock_half$half $centre_net $middle $half_y $half_x $half_y]
   foreach pair {0 1} {
     set index [expr {2 * $half + $pair}]
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2}]
-    set pair_net [clock_line clock_pair$index $half_net $half_x $trunk_y $pair_x $trunk_y]
+    set pair_net [clock_line clock_pair$index $half_net $half_x $half_y $pair_x $half_y]
     # Each slice's buffer stands under its pin, so that the pair net, which
     # the router holds to M6 and M7, carries the run along the channel, and
     # the net into the slice pin, which it routes as a leaf on any layer, is
     # a few um long. In top-route-4 the buffers stood at the pair node and
     # the 52 um to each pin ran on M4.
     foreach pin $pair_pins side {west east} {
-      set slice_net [clock_line clock_slice_$side$index $pair_net $pair_x $trunk_y [lindex $pin 0] $trunk_y 1]
+      set slice_net [clock_line clock_slice_$side$index $pair_net $pair_x $pair_y [lindex $pin 0] $pair_y 1]
       [lindex $pin 1] connect $slice_net
     }
     # The branch runs up the channel on M7 where the channel is farthest from
@@ -176,7 +200,7 @@ foreach half {0 1} {
     }
     puts [format "clock trunk: branch %d at x = %.3f um, %.3f um from the nearest M7 strap" \
       $index [expr {$branch_x / double($dbu)}] [expr {$gap / double($dbu)}]]
-    set branch_net [clock_line clock_branch$index $pair_net $branch_x [expr {$trunk_y + $row_height}] \
+    set branch_net [clock_line clock_branch$index $pair_net $branch_x [expr {$pair_y + $row_height}] \
       $branch_x $band_y]
     lappend branches [list $branch_x $branch_net $index]
   }
