@@ -685,7 +685,8 @@ repair buffers stand there. The channels between slices 0 and 1, 2 and 3, 4
 and 5, and 6 and 7 carry the ``mclk`` branches up to the band.
 
 The 4.32 um clock channel runs along the south edge under the slices. It is
-16 cell rows of 0.27 um and holds the trunk's LVT buffers on its middle row.
+16 cell rows of 0.27 um and holds the trunk's LVT buffers on three of its
+rows (see Clocking).
 The drain wires cross it north to south.
 
 Slice outline
@@ -811,7 +812,14 @@ halves, quarters and slice pairs, with one buffer for each branch at every
 node, so that every slice pin sits behind five repeaters and the same wire
 length. The last buffer of each slice is placed in the channel just below the
 slice's ``mclk`` pin, so that the pair net carries the run along the channel
-and the net into the pin is a few um long. Each pair node also sends a branch
+and the net into the pin is a few um long. The halves run back west and east
+over the trunk, and the pairs over both, so each level has a row of its own:
+the trunk the channel's middle row, the half and pair buffers three rows
+above it, and the slice buffers three rows above those. Each level's run
+along the channel then lies in a 0.57 um row of the global router's grid of
+its own. With all three levels on the middle row, the global router put up to
+three of the wide runs side by side into one such row, and the detailed
+router changed tracks through M4 and M5 (top-route-12 and top-route-16). Each pair node also sends a branch
 up the channel between its two slices to the foot of the band, where one
 buffer drives west and one east along the band. The branch runs where the
 channel lies farthest from the M7 supply straps. Each clock gate of the top,
@@ -999,7 +1007,10 @@ layout: the global router puts the channel's trunk, half and pair nets into
 one 0.57 um row of M6, and there the detailed router changed the tracks of two
 of them through M4 and M5, so the slice pins came 10 to 18 ps later than in
 top-route-15. The budget's trunk share assumes the trunk on M6 and M7, as the
-trunk layer check requires; the routing of that row is open.
+trunk layer check requires. The trunk, the halves with the pairs, and the
+slice buffers therefore stand on rows of their own (see Clocking), as in the
+trial top-route-13, whose detailed route kept every net of the channel on M6
+(0.5 um below it at most).
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

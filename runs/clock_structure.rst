@@ -588,3 +588,29 @@ understand (``scripts/trunk_layers.py``; cases in ``tests/trunk_layers``, which 
 top-route-14's and top-route-16's final DEFs and on a DEF written from top-route-15's final
 database it gives the results that the first version gave on those layouts (0, 3 and 0
 failures).
+
+top-route-18: the trunk's levels on rows of their own (clean rebuild)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, the half and pair buffers, and the slice buffers now stand on rows three apart in
+the clock channel (``flow/wcc_top/cts_trunk.tcl``, commit ``b522eb3``): the layout of the
+trial top-route-13, whose detailed route had kept every net of the channel on M6, taken onto
+the main line. The eighth ``make signoff`` builds it from a clean clone (``/work/clean4``,
+whose empty ``build/`` had rebuilt slice-route-9 byte-identically at ``5385eca``), at the
+pinned 8 threads. The top's synthesis, floorplan and placement came out byte-identical to
+top-route-16's (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``). The tree step's report
+reads the slice pins at 358.5 to 375.2 ps late at SS (top-route-16: 358.2 to 374.9 ps) and the
+band's registers at 571.6 to 606.3 ps nominal. The global route (no overflow) gives each run
+along the channel a 0.57 um row of M6 of its own (``route.guide``)::
+
+    clock_trunk_1_out   y = 2.28 to 2.85 um   x = 1.1 to 205.2 um
+    clock_trunk_2_out   y = 2.28 to 2.85 um   x = 205.2 to 409.3 um
+    clock_half0_1_out   y = 3.42 to 3.99 um   x = 201.8 to 409.8 um
+    clock_half1_1_out   y = 2.85 to 3.42 um   x = 409.3 to 615.6 um
+    clock_pair0_1_out   y = 3.99 to 4.56 um   x = 47.3 to 203.5 um
+    clock_pair1_1_out   y = 2.85 to 3.42 um   x = 202.9 to 254.2 um, then 3.99 to 4.56 um to 357.4 um
+    clock_pair2_1_out   y = 3.99 to 4.56 um   x = 460.0 to 616.7 um
+    clock_pair3_1_out   y = 2.85 to 3.42 um   x = 616.2 to 667.5 um, then 3.99 to 4.56 um to 770.6 um
+
+so no two of them share a row over any length (top-route-16: all eight in y = 2.28 to
+2.85 um, three side by side from x = 202 to 357 um).
