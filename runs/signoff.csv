@@ -59,16 +59,16 @@ wcc_top,bench_writes_in_100_cycles_after_flush,93
 wcc_top,bench_writes_per_kcycle,2000
 wcc_top,bench_writes_per_kcycle_window_end_ns,1405
 wcc_top,bench_writes_per_kcycle_window_start_ns,263
-wcc_top,cell_area_um2,5191.41
+wcc_top,cell_area_um2,5188.76
 wcc_top,core_area_um2,147500
 wcc_top,die_area_um2,148581
 wcc_top,excepted_endpoints,558
 wcc_top,exceptions,38
-wcc_top,hold_slack_ns,0.003881
+wcc_top,hold_slack_ns,0.005911
 wcc_top,max_delays_ns,3.642
 wcc_top,period_ns,1.142
-wcc_top,power_mw,629.861
-wcc_top,setup_slack_ns,0.021178
+wcc_top,power_mw,629.852
+wcc_top,setup_slack_ns,0.029517
 wcc_top,synth_cells,19014
 wcc_top,timed_endpoints,36169
-wcc_top,wire_length_um,765352
+wcc_top,wire_length_um,765290
