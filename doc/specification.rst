@@ -1010,7 +1010,14 @@ top-route-15. The budget's trunk share assumes the trunk on M6 and M7, as the
 trunk layer check requires. The trunk, the halves with the pairs, and the
 slice buffers therefore stand on rows of their own (see Clocking), as in the
 trial top-route-13, whose detailed route kept every net of the channel on M6
-(0.5 um below it at most).
+(0.5 um below it at most). So built, top-route-18 with slice-route-9 reads
+561.7 ps of insertion delay and 97.8 ps of skew at SS on its final layout
+(clock latency script, ``make signoff``, eighth run), both under their caps.
+Its routed trunk reaches the slice pins at 268.3 to 282.3 ps, earlier than the
+tree step's estimate, to which the band was balanced, so the latest sink is
+now a tap register, 18.0 ps after the slices' latest register (543.7 ps), and
+the earliest is slice 6's macros (463.9 ps); the eco stage repaired nothing,
+so its slice pin step did not run. The skew's margin is 2.2 ps.
 
 The leaf delay step cannot raise the latest leaf. Its reference is the
 latest leaf before the first round, a BUFx2 ahead of a BUFx12 leaf adds

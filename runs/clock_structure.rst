@@ -614,3 +614,39 @@ along the channel a 0.57 um row of M6 of its own (``route.guide``)::
 
 so no two of them share a row over any length (top-route-16: all eight in y = 2.28 to
 2.85 um, three side by side from x = 202 to 357 um).
+
+The route stage (8 threads, 3,582 s, of which detailed route 3,401 s) ended with 0 violations
+and 765.3 mm of wire. The routed
+database met every mode at both corners with margin, so the eco stage repaired nothing and
+passed it on unchanged (its table)::
+
+    eco: mode   corner setup before           setup after            hold before            hold after
+    eco: func   slow  29.5 (0.0)             unchanged              25.7 (0.0)             unchanged
+    eco: func   fast  270.6 (0.0)            unchanged              5.9 (0.0)              unchanged
+    eco: shift  slow  974.7 (0.0)            unchanged              34.1 (0.0)             unchanged
+    eco: shift  fast  1057.1 (0.0)           unchanged              9.2 (0.0)              unchanged
+
+Its slice pin and clock leaf steps run inside the repair sessions, so neither ran; the slice
+pins came out 14.0 ps apart without them. The clock latency script on the final layout
+(``make signoff``, eighth run), SS late::
+
+    flat     SS     all                    48275     561.7     463.9     97.8
+    flat     SS     top registers           5075     561.7     512.3     49.4
+    flat     SS     slice registers        43040     543.7     480.2     63.5
+    flat     SS     macros                   160     492.8     463.9     28.9
+    top      SS     slice clock pins           8     282.3     268.3     14.0
+    CLOCK LATENCY PASS
+
+Both caps are met: the insertion delay by 33.3 ps, the skew by 2.2 ps. The routed trunk
+reaches the slice pins at 268.3 to 282.3 ps, 40 to 51 ps earlier than top-route-16's final
+layout (322.3 to 333.6 ps, after its eco chains). The band was balanced at the tree step to
+the slices' total on the tree step's estimate, so it now comes after the slices: the latest
+sink is a tap register (``u_tap6/fl_buf[1]``, 561.7 ps), 18.0 ps after the slices' latest
+register, and the earliest is slice 6's macros (463.9 ps). The trunk layer check on the final
+DEF passes (52 nets, 0 failures; the channel's trunk, half and pair nets have 0.5 um or less
+below M6 each, the eight slice nets 1.1 um or less).
+
+The final top-route-18 (``flow/common/layout_picture.sh`` on ``6_final.odb``, eighth run):
+
+.. image:: pictures/wcc_top_route18.png
+   :width: 800

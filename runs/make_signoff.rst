@@ -394,3 +394,72 @@ clean. Flat timing passes (setup +13.4 ps at SS, hold +6.0 ps at FF, boundary +2
 +19.4 ps); the clock latency script fails with 613.2 ps and 103.3 ps at SS against 595 and
 100 ps. ``--record`` wrote the top's new figures to ``runs/signoff.csv`` (commit ``b55df8c``).
 The layouts were not rebuilt from an empty ``build/`` in this run; top-route-14's synthesis, floorplan and placement databases are byte-identical to the fourth run's.
+
+Eighth run, over slice-route-9 and top-route-18
+-----------------------------------------------
+
+A clean clone of the repository (``/work/clean4/main``, cloned at commit ``5385eca`` with an
+empty ``build/`` under ``/var/cache``) ran ``make signoff`` three times, each invocation
+reusing by content what the one before had built:
+
+- 10:30: the slice's detailed route was killed by the kernel (signal 9, out of memory) while a
+  top route and a sign-off ran beside it on the machine.
+- 11:22 to 13:26, at ``5385eca``: slice-route-9 again (``slice-layout`` 7,312 s; final netlist,
+  DEF and timing and abstract views byte-identical to slice-route-9's in the trial's build
+  folder), the slice views and the top's synthesis; stopped by hand before the top's
+  floorplan, since top-route-16 had shown the trunk's detour.
+- 13:54 to 16:31, at ``b522eb3`` (the trunk's levels on rows of their own): the top from its
+  floorplan to GDS (top-route-18), both sign-offs and the project's checks. Nothing was
+  started or stopped by hand.
+
+Between ``5385eca`` and ``b522eb3`` the flow changed only in ``flow/wcc_top/cts_trunk.tcl``
+and ``flow/wcc_top/grt_clock_layers.tcl`` (reverted to its earlier content), which are read
+from the top's tree and global route on; the slice's stages and the top's synthesis were
+reused by their content keys. The summary of the last invocation
+(``build/signoff-all/summary.txt``)::
+
+    platform                 pass      0 s
+    slice-layout             pass      2 s
+    slice-views              pass     92 s
+    top-layout               pass   5412 s
+    vt-census-wcc_slice-1_2_yosys pass      0 s
+    vt-census-wcc_slice-6_final pass      2 s
+    vt-census-wcc_top-1_2_yosys pass      1 s
+    vt-census-wcc_top-6_final pass      3 s
+    trunk-layers             pass      1 s
+    hold-buffers             pass      4 s
+    signoff-slice            pass    590 s
+    signoff-top              pass   2153 s
+    xcheck                   pass      4 s
+    scan-shift-slice         pass     79 s
+    clock-latency            pass    156 s
+    scan-shift-top           pass    188 s
+    flat-timing              pass    308 s
+    signoff: 0 failed step(s), summary in build/signoff-all/summary.txt
+
+    SIGNOFF PASS wcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every step passes, the clock latency script included, for the first time. The top's stages:
+floorplan to placement 391 s, tree 208 s, global route 611 s (no overflow), route 3,582 s (0
+violations), eco stage 239 s (nothing to repair, database passed on), finish 375 s. Its
+synthesis, floorplan and placement databases are byte-identical to top-route-16's.
+
+The slice's figures are slice-route-9's: setup +1.7 ps (func SS), hold +7.9 ps (FF), clock slew
+37.8 ps at TT, IR drop 0.49% on VDD and 0.45% on VSS, 76.5 mW. The top's: setup +29.5 ps (func
+SS), hold +5.9 ps (func FF), clock slew 31.9 ps at TT, IR drop 1.63% on VDD and 1.67% on VSS,
+629.9 mW, cell area 5,188.8 um2, 765.3 mm of wire, DRC on the deck's 312 windows and LVS
+clean. The project's checks:
+
+- clock latency 561.7 ps of insertion delay and 97.8 ps of skew at SS across both levels
+  (595 and 100 ps), slice pins 268.3 to 282.3 ps (runs/clock_structure.rst, top-route-18);
+- flat timing: func SS setup +1.7 ps (inside slice 5), func FF hold +5.9 ps, boundary setup
+  +53.6 ps at SS and boundary hold +24.5 ps at FF; hold inside the slices equal flat and
+  alone;
+- trunk layers 52 nets, 0 failures; both scan shifts, the four-state check and the Vt census
+  of the four netlists (no SLVT) pass;
+- hold buffers: slice 2,480 of 27,095 cells (973 on input ports, 772 scan, 735 functional),
+  top 6,079 of 38,549 (2,385, 1,514, 2,180).
+
+``--record`` wrote the top's new figures to ``runs/signoff.csv`` (commit ``5d3c28e``); the
+slice's equal the recorded ones.

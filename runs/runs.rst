@@ -389,3 +389,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - n/a
      - `clock structure <clock_structure.rst>`_
+   * - top-route-18
+     - wcc_top
+     - GDS on slice-route-9's views with the trunk, the halves with the pairs, and the slice buffers on rows of their own in the clock channel, built by the eighth ``make signoff`` in a clean clone; eco stage repaired nothing; clock latency 561.7 / 97.8 ps (pass), trunk layers 0 failures, flat timing, scan shifts, four-state check and Vt census pass; SIGNOFF PASS at both levels (28 and 29 checks), DRC and LVS clean
+     - +29.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,188.8
+     - `clock structure <clock_structure.rst>`_, `make signoff <make_signoff.rst>`_
