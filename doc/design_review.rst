@@ -109,7 +109,9 @@ the counterexamples of their broken copies.
        derate. The repeaters are LVT and the clock wire estimate uses M6
        and M7.
      - clock tree runs of both levels, with the top's trunk built by
-       ``flow/wcc_top/clock_trunk.tcl`` (not yet run)
+       ``flow/wcc_top/cts_trunk.tcl``; clock latency script on the final
+       layouts (``make signoff``, eighth run: slice pins at 268.3 to
+       282.3 ps, 561.7 ps to the latest register)
    * - R8
      - A 30 um band leaves about 770 tracks after straps and the
        global-route reduction, against about 680 wires for the broadcast and

@@ -2,6 +2,161 @@
 WCC release notes
 =================
 
+Release 1.2
+===========
+
+Release 1.2 hands over the same block, ``wcc_top`` (817.68 x 181.71 um) with
+eight copies of ``wcc_slice`` (91.26 x 135.81 um), in ASAP7 with RVT and LVT
+cells only at 875 MHz. The RTL, the constraints and the floorplans are
+unchanged; the clock structure of both levels, the top's power grid at the
+core's ends and the trunk layer check are new. The figures below come from the
+layouts slice-route-9 and top-route-18, which the eighth ``make signoff`` built
+in a clean clone and signed off (run record make signoff, eighth run:
+slice-route-9 and the top's synthesis at commit ``5385eca``, the top from its
+floorplan and every check at ``b522eb3``), and which ``signoff``'s release runs
+judged at ``5d3c28e`` (run record Release sign-off runs, Release 1.2).
+
+**The block is signed off.** Both levels give SIGNOFF PASS in ``signoff``'s
+full runs and its release runs, and every check of the project passes on these
+layouts, the mclk insertion delay and skew across both levels among them
+(561.7 ps and 97.8 ps at SS against 595 and 100 ps).
+
+Changes since 1.1
+-----------------
+
+* Slice clock: the root and band clock nets on M5 and M6 at three times the
+  width (slice-route-9: latest register 274.3 ps from the pin, 309.4 ps in
+  slice-route-8).
+* Top clock: a band group may stay at most 20 ps after the slices' total
+  where it has no delay left to take out; the trunk, the halves with the pairs, and the slice buffers stand on
+  rows of their own in the clock channel, so that each wide run along the
+  channel has an M6 row to itself (top-route-16, with all three on one row,
+  changed tracks through M4 and M5 and missed the insertion delay at
+  601.1 ps); the eco stage has a step that puts BUFx2 ahead of slice pins that
+  the routed trunk reaches early (it did not run in top-route-18, which needed
+  no repair).
+* Top power grid: the slices' side halo is 0.3 um, so that the M5 straps at
+  the core's east and west ends stand whatever the slice routes inside its
+  outline (top-route-15 dropped 3.39% on VDD without them).
+* The trunk layer check walks every statement of a DEF route and fails on
+  words it does not know; its cases run in CI.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+   * - ``signoff run signoff/wcc_slice.toml`` (``make signoff``, eighth run)
+     - ``wcc_slice``, slice-route-9
+     - SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``signoff run signoff/wcc_top.toml`` (``make signoff``, eighth run)
+     - ``wcc_top``, top-route-18
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults, record
+   * - ``signoff run signoff/wcc_slice.toml --release``
+     - ``wcc_slice``, slice-route-9
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``signoff run signoff/wcc_top.toml --release``
+     - ``wcc_top``, top-route-18
+     - SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+The project's own checks in the same ``make signoff`` run: the clock latency
+script passes (561.7 ps and 97.8 ps at SS), flat timing passes (setup +1.7 ps
+at SS inside slice 5, hold +5.9 ps at FF, +24.5 ps hold and +53.6 ps setup
+across the boundary), the scan shift through all 36 chains passes, the Vt
+census finds no SLVT instance in the four netlists, and the trunk layer check
+(52 nets, 0 failures) and the four-state check pass.
+
+Figures that changed
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.2 (slice-route-9, top-route-18)
+     - 1.1 (slice-route-8, top-route-14)
+   * - mclk setup, slice
+     - met in both modes at SS
+     - +1.7 ps
+     - +13.4 ps
+   * - hold at FF, slice
+     - met in both modes
+     - +7.9 ps, 2,480 hold buffers
+     - +1.6 ps, 2,768 hold buffers
+   * - clock slew, slice
+     - 60 ps at TT
+     - 37.8 ps
+     - 55.4 ps
+   * - mclk setup and hold, top
+     - met in both modes at SS, TT and FF
+     - setup +29.5 ps at SS, hold +5.9 ps at FF
+     - setup +11.8 ps, hold +7.6 ps
+   * - hold buffers, top
+     -
+     - 6,079 of 38,549 cells
+     - 5,895 of 38,337 cells
+   * - clock slew, top
+     - 60 ps at TT
+     - 31.9 ps
+     - 20.7 ps
+   * - flat timing
+     - met in both modes at SS and FF
+     - setup +1.7 ps, hold +5.9 ps, boundary hold +24.5 ps
+     - setup +13.4 ps, hold +6.0 ps, boundary hold +19.4 ps
+   * - insertion delay across both levels
+     - at most 595 ps
+     - 561.7 ps
+     - 613.2 ps, **missed**
+   * - skew across both levels
+     - at most 100 ps
+     - 97.8 ps
+     - 103.3 ps, **missed**
+   * - static IR drop, top
+     - 2%
+     - 1.63% on VDD, 1.67% on VSS (estimate)
+     - 1.63% on VDD and VSS (estimate)
+   * - power
+     -
+     - 629.9 mW (estimate)
+     - 629.9 mW (estimate)
+   * - standard-cell area, slice and top
+     -
+     - 3,990.9 and 5,188.8 um2
+     - 4,004.4 and 5,168.2 um2
+
+What the release contains
+-------------------------
+
+As in release 1.0 (below). ``runs/handoff_manifest.txt`` lists the views that
+``make views`` collected from slice-route-9 and top-route-18 in the clean
+clone, and the report excerpts and the Vt census in ``runs/`` were written by
+``make reports`` from the eighth run's sign-off folders.
+
+Open items
+----------
+
+* The skew meets its cap by 2.2 ps, and the slice's setup margin is +1.7 ps
+  at SS.
+* The eco stage's slice pin and clock leaf steps run only when a mode needs a
+  timing repair.
+* The eighth run built the layouts over three invocations in one clone; no
+  single invocation has built both levels from an empty ``build/``.
+* DRC checks a draw of windows; the default draw passes on both layouts and
+  further draws (top-route-18's seeds 2 and 3, slice-route-9's seed 2)
+  pass; no run has checked the whole die.
+* The eviction rate, the mutant survivors, the typical-only SRAM macro views
+  and the shift-mode eco limit stay as in release 1.0 below.
+
+
 Release 1.1
 ===========
 

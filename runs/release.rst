@@ -1,6 +1,117 @@
 Release sign-off runs
 =====================
 
+Release 1.2
+-----------
+
+Both levels were run through ``signoff``'s release bars on the layouts slice-route-9 and
+top-route-18 (run record make signoff, eighth run), in the clean clone's build folder at commit
+``5d3c28e``, which holds the figures that the eighth run recorded, each into a folder of its
+own and side by side, the slice on 6 threads and the top on 8::
+
+    signoff run signoff/wcc_slice.toml --release -j 6 --out build/signoff/release-slice
+    signoff run signoff/wcc_top.toml --release -j 8 --out build/signoff/release-top
+
+The slice's run took 16:31 to 16:44 and the top's 16:31 to 17:07.
+
+wcc_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      7 of 7 items passed
+    PASS  bench        11 of 11 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       37 of 37 items passed
+    SIGNOFF PASS wcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+wcc_top
+~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      7 of 7 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       40 of 40 items passed
+    SIGNOFF PASS wcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels give SIGNOFF PASS with the release bars, including the locked goals (die area
+within the outlines at freeze, write rates at the top) and the record of ``runs/signoff.csv``
+as the eighth run wrote it. The project's own checks pass on the same layouts (run record
+make signoff, eighth run), so the block is signed off.
+
+Beside and after these runs the top's layout was checked on further draws of windows, each run
+into a folder of its own on 6 threads (``signoff run signoff/wcc_top.toml --only drc --seed N``;
+seed 2 from 15:41 beside the make signoff run's top sign-off, seed 3 from 16:45 beside the
+top's release run), and the slice's on seed 2 from 17:15::
+
+    wcc_top     seed 2   PASS  drc  3 of 3 items passed  184,850 stock markers in 18 rules, 2,276 s
+    wcc_top     seed 3   PASS  drc  3 of 3 items passed  192,011 stock markers in 18 rules, 2,146 s
+    wcc_slice   seed 2   PASS  drc  3 of 3 items passed   18,896 stock markers in 13 rules,   165 s
+
+As before, how far the draws overlap was not measured, and no run has checked the whole die.
+
 Release 1.1
 -----------
 
