@@ -137,8 +137,9 @@ What the release contains
 -------------------------
 
 As in release 1.0 (below). ``runs/handoff_manifest.txt`` lists the views that
-``make views`` collected from slice-route-9 and top-route-18 in the clean
-clone, and the report excerpts and the Vt census in ``runs/`` were written by
+``scripts/handoff.sh``, the last step of ``make views``, collected from
+slice-route-9 and top-route-18 in the clean clone, where the layout steps of
+``make views`` were up to date after the eighth run, and the report excerpts and the Vt census in ``runs/`` were written by
 ``make reports`` from the eighth run's sign-off folders.
 
 Open items
