@@ -69,13 +69,14 @@ module wcc_cdc_counters (
 
   // synchronize the snapshot request into mclk
   wcc_sync u_req_sync (
-    .clk   (mclk),
-    .rst_n (mclk_rst_n),
-    .d     (req_q),
-    .q     (req_sync)
+    .clk (mclk),
+    .d   (req_q),
+    .q   (req_sync)
   );
 
-  assign hold_load = req_sync && !ack_q;
+  // The reset term keeps the holding register still through an mclk reset, while hclk may
+  // still load from an acknowledge raised just before it.
+  assign hold_load = mclk_rst_n && req_sync && !ack_q;
 
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
@@ -99,10 +100,9 @@ module wcc_cdc_counters (
 
   // request continuously, load the snapshot on the acknowledge
   wcc_sync u_ack_sync (
-    .clk   (hclk),
-    .rst_n (hclk_rst_n),
-    .d     (ack_q),
-    .q     (ack_sync)
+    .clk (hclk),
+    .d   (ack_q),
+    .q   (ack_sync)
   );
 
   always_ff @(posedge hclk) begin

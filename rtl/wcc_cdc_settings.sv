@@ -22,6 +22,7 @@ module wcc_cdc_settings (
   logic       req_sync;
   logic       ack_q;
   logic       ack_sync;
+  logic       armed;
   logic       load;
   logic       hold_clk;
   logic [1:0] hold_q;
@@ -36,13 +37,17 @@ module wcc_cdc_settings (
   end
 
   // start only once the last acknowledge reads idle
-  assign start = resend && !req_q && !ack_sync && mclk_running;
+  // The reset term keeps the holding register still through an hclk reset, while mclk may
+  // still load from a request raised just before it.
+  assign start = hclk_rst_n && resend && !req_q && !ack_sync && mclk_running;
 
+  // Drop a request while mclk is in reset. The mclk side ignores a request that was up before
+  // its reset, so such a request is never answered and the settings are sent again.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
       req_q <= 1'b0;
     end else begin
-      req_q <= start || (req_q && !ack_sync);
+      req_q <= mclk_running && (start || (req_q && !ack_sync));
     end
   end
 
@@ -59,27 +64,30 @@ module wcc_cdc_settings (
     hold_q <= {ctrl_one_way, ctrl_enable};
   end
 
-  // report a transfer that is due or in flight
-  assign busy = resend || req_q || ack_sync || ctrl_write;
+  // report a transfer that is due or in flight, and the mclk reset as STATUS shows it
+  assign busy = resend || req_q || ack_sync || ctrl_write || !mclk_running;
 
-  // synchronize the request and answer it in mclk
+  // synchronize the request into mclk
   wcc_sync u_req_sync (
-    .clk   (mclk),
-    .rst_n (mclk_rst_n),
-    .d     (req_q),
-    .q     (req_sync)
+    .clk (mclk),
+    .d   (req_q),
+    .q   (req_sync)
   );
 
-  assign load = req_sync && !ack_q;
+  // Answer only a request raised after the mclk reset. One that is still up from before the
+  // reset may carry settings older than CTRL, so it must be seen low once first.
+  assign load = armed && req_sync && !ack_q;
 
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
+      armed          <= 1'b0;
       ack_q          <= 1'b0;
       settings_valid <= 1'b0;
       cfg_enable     <= 1'b1;
       cfg_one_way    <= 1'b0;
     end else begin
-      ack_q          <= req_sync;
+      armed          <= armed || !req_sync;
+      ack_q          <= armed && req_sync;
       settings_valid <= settings_valid || load;
       cfg_enable     <= load ? hold_q[0] : cfg_enable;
       cfg_one_way    <= load ? hold_q[1] : cfg_one_way;
@@ -88,10 +96,9 @@ module wcc_cdc_settings (
 
   // synchronize the acknowledge back into hclk
   wcc_sync u_ack_sync (
-    .clk   (hclk),
-    .rst_n (hclk_rst_n),
-    .d     (ack_q),
-    .q     (ack_sync)
+    .clk (hclk),
+    .d   (ack_q),
+    .q   (ack_sync)
   );
 
 endmodule

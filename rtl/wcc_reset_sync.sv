@@ -10,15 +10,11 @@ module wcc_reset_sync (
   logic meta_n;
   logic sync_n;
 
-  // assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      meta_n <= 1'b0;
-      sync_n <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      sync_n <= meta_n;
-    end
+  // Sample the pin at both ends of the reset, so that every register behind the output sees
+  // the reset change at a clock edge and none samples the pin itself.
+  always_ff @(posedge clk) begin
+    meta_n <= rst_in_n;
+    sync_n <= meta_n;
   end
 
   // scan controls the reset pin directly

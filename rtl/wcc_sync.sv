@@ -2,21 +2,17 @@
 
 module wcc_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
 
   logic meta;
 
+  // The stages have no reset, so that right after a reset of their own domain they show the
+  // other domain's level and not a reset value.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meta <= 1'b0;
-      q    <= 1'b0;
-    end else begin
-      meta <= d;
-      q    <= meta;
-    end
+    meta <= d;
+    q    <= meta;
   end
 
 endmodule

@@ -181,10 +181,9 @@ module wcc_top #(
   end
 
   wcc_sync u_mclk_running_sync (
-    .clk   (hclk),
-    .rst_n (hclk_reset_n),
-    .d     (mclk_running_q),
-    .q     (mclk_running)
+    .clk (hclk),
+    .d   (mclk_running_q),
+    .q   (mclk_running)
   );
 
   // register block
