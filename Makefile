@@ -39,6 +39,7 @@ help:
 	@echo "make flat-timing    flat timing of both levels in both modes at SS and FF"
 	@echo "make clock-latency  mclk insertion delay and skew across both levels"
 	@echo "make xcheck         four-state simulation of the RTL after reset"
+	@echo "make reset-check    reset pins reach only their synchronizers, and no flop resets asynchronously"
 
 # Run-time platform without SLVT
 .PHONY: platform
@@ -154,7 +155,7 @@ reports:
 	  $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
 
 # The project's own checks on the final layouts
-.PHONY: scan-sim flat-timing clock-latency xcheck
+.PHONY: scan-sim flat-timing clock-latency xcheck reset-check
 scan-sim:
 	scripts/scan_shift.sh wcc_slice $(SLICE_RESULTS)/6_final.v
 	scripts/scan_shift.sh wcc_top $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
@@ -164,6 +165,8 @@ clock-latency:
 	scripts/clock_latency.sh
 xcheck:
 	scripts/xcheck.sh
+reset-check:
+	scripts/reset_check.sh
 
 # Full rebuild and sign-off of both levels, with the project's own checks
 .PHONY: signoff signoff-slice signoff-top

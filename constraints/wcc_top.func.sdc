@@ -82,9 +82,9 @@ set_output_delay {*}$hclk_outside -max 830 $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
 
 # Resets
-# Both resets assert asynchronously at the synchronizers' clear pins and are
-# released through two stages, so the pin has no clock. Each bound keeps the
-# wire to its synchronizer within one period of its own clock.
+# Each reset pin is sampled by the first stage of its two-stage synchronizer
+# at both ends of the reset, so the pin has no clock. Each bound keeps the wire
+# to that stage within one period of its own clock.
 set_max_delay 1142 -ignore_clock_latency -from [get_ports mrst_n]
 set_false_path -hold -from [get_ports mrst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hrst_n]

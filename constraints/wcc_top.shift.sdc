@@ -61,12 +61,10 @@ set_input_delay {*}$hclk_outside -max 3000 [get_ports hrst_n]
 set_input_delay {*}$hclk_outside -min 0 [get_ports hrst_n]
 
 # With test_mode high each reset synchronizer's output is its input pin
-# (rst_out_n = test_mode ? rst_in_n : sync_n in wcc_reset_sync), so its two flops,
-# which are left out of the scan chains, reach no register in this mode. The
-# recovery and removal of their clear pins therefore do not matter here; in func
-# mode they are released through the synchronizer and not timed either.
-set_false_path -from [get_ports mrst_n] -to [get_cells {u_mclk_reset_sync.meta_n* u_mclk_reset_sync.sync_n*}]
-set_false_path -from [get_ports hrst_n] -to [get_cells {u_hclk_reset_sync.meta_n* u_hclk_reset_sync.sync_n*}]
+# (rst_out_n = test_mode ? rst_in_n : sync_n in wcc_reset_sync), so the pin's
+# path into the synchronizer's first stage reaches no register in this mode.
+set_false_path -from [get_ports mrst_n] -to [get_cells u_mclk_reset_sync.meta_n*]
+set_false_path -from [get_ports hrst_n] -to [get_cells u_hclk_reset_sync.meta_n*]
 
 # Functional ports
 # The tester holds them during shift. They keep their functional budgets, so that

@@ -25,6 +25,7 @@ check() {
 
 check platform flow/platform/make_platform.sh
 check trunk-layer-cases tests/trunk_layers/run.sh
+check reset-check tests/reset_check/run.sh
 
 # Testbench and mutants beside the slice flow
 (

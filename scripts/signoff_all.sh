@@ -56,6 +56,7 @@ for design in "$slice/1_2_yosys.v" "$slice/6_final.odb" "$top/1_2_yosys.v" "$top
   step "vt-census-$level-$(basename "${design%.*}")" python3 scripts/vt_census.py "$design"
 done
 step trunk-layers python3 scripts/trunk_layers.py "$top/6_final.def"
+step reset-check scripts/reset_check.sh
 step hold-buffers openroad -python -no_init scripts/hold_buffers.py "$slice/4_cts.odb" "$slice/6_final.odb" \
   "$top/4_cts.odb" "$top/6_final.odb"
 wait
@@ -70,7 +71,7 @@ wait
 
 # Count the failures from the summary, since the steps of a wave ran in subshells
 failed=$(grep -c ' FAIL ' "$summary")
-expected=17
+expected=18
 steps=$(grep -c . "$summary")
 if ((steps != expected)); then
   echo "signoff: $steps steps in the summary, expected $expected"

@@ -78,16 +78,16 @@ reason = "the mclk domain's running flag, shown in hclk through a two-stage sync
 [[crossing]]
 scheme = "reset"
 from = ["mrst_n"]
-to = ["u_mclk_reset_sync.meta_n", "u_mclk_reset_sync.sync_n"]
+to = ["u_mclk_reset_sync.meta_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the two-stage mclk reset synchronizer"
+reason = "sampled at both ends of the reset by the two-stage mclk reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hrst_n"]
-to = ["u_hclk_reset_sync.meta_n", "u_hclk_reset_sync.sync_n"]
+to = ["u_hclk_reset_sync.meta_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the two-stage hclk reset synchronizer"
+reason = "sampled at both ends of the reset by the two-stage hclk reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -53,9 +53,18 @@ hash_files() {
 }
 
 # Collect the inputs of synthesis and of the later stages
-# design.json names the bench and sign-off's settings, which no flow stage reads.
+# The slice is keyed on the RTL files that its settings list, so that a change to the top's
+# RTL or to the bench keeps the slice's layout. design.json names the bench and sign-off's
+# settings, which no flow stage reads.
 cd "$root"
-synth_inputs=(rtl/*.sv rtl/models/*.sv designs/*.json flow/$level/config.mk constraints/$level.*
+if [[ $level == wcc_slice ]]; then
+  mapfile -t level_rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    designs/wcc_slice.json)
+  ((${#level_rtl[@]})) || { echo "run_stage: no RTL files listed in designs/wcc_slice.json"; exit 1; }
+else
+  level_rtl=(rtl/*.sv)
+fi
+synth_inputs=("${level_rtl[@]}" rtl/models/*.sv flow/$level/config.mk constraints/$level.*
               flow/platform/make_platform.sh)
 if [[ $level == wcc_top ]]; then
   synth_inputs+=(build/views/wcc_slice.lef build/views/wcc_slice_slow.lib build/views/wcc_slice_fast.lib flow/wcc_slice/views.sh flow/wcc_slice/views.tcl flow/wcc_slice/views_pre_tree.py

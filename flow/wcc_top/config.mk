@@ -64,7 +64,6 @@ export DIE_AREA = 0 0 $(TOP_OUTLINE)
 export CORE_AREA = 0.540 0.540 $(shell echo $(TOP_OUTLINE) | awk 'NF == 2 { printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54 }')
 export FOOTPRINT_TCL = $(WCC_TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(WCC_TOP_FLOW)/scan_swap.tcl
-export WCC_SCAN_EXCLUDE = u_*_reset_sync.*
 export POST_MACRO_PLACE_TCL = $(WCC_TOP_FLOW)/blockages.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.27
