@@ -153,10 +153,10 @@ wait
 summarize() {
   awk -F '\t' -v by="$2" '
     NR == 1 {
-      if ($0 != "group\tplace\tpin\tlate_ps\tearly_ps") { print "error unknown header"; exit 1 }
+      if ($0 != "group\tplace\tpin\tlate_ps\tearly_ps\tdriver") { print "error unknown header"; exit 1 }
       next
     }
-    NF != 5 || $4 !~ /^-?[0-9]+\.[0-9]$/ || $5 !~ /^-?[0-9]+\.[0-9]$/ { print "error line " NR; exit 1 }
+    NF != 6 || $4 !~ /^-?[0-9]+\.[0-9]$/ || $5 !~ /^-?[0-9]+\.[0-9]$/ { print "error line " NR; exit 1 }
     {
       if (by == "all") key = "all"
       else if (by == "group") key = $1
@@ -197,14 +197,26 @@ for session in "${sessions[@]}"; do
   [[ $unclocked == 0 ]] || errors+=("$name: ${unclocked:-an unknown number of} clock pins have no clock")
   for by in all group place; do
     lines=$(summarize "$name" $by) || { errors+=("$name: cannot read $out/$name/sinks.tsv"); continue 2; }
-    while IFS=$'\t' read -r key count high low skew early high_pin low_pin; do
+    while IFS=$'\t' read -r key count high low spread early high_pin low_pin; do
       [[ -n $key ]] || continue
-      figures[$name,$key]="$count $high $low $skew $early"
+      figures[$name,$key]="$count $high $low $spread $early"
       figures[$name,$key,pins]="$high_pin $low_pin"
       counts[$name,$key]=$count
     done <<< "$lines"
   done
   [[ -n ${figures[$name,all]:-} ]] || errors+=("$name: no mclk sink measured")
+
+  # Skew with the late and early derates, less the credit of the common path
+  if ! python3 scripts/clock_skew.py "$out/$name/sinks.tsv" "$out/$name/tree.tsv" > "$out/$name/skew.txt"; then
+    errors+=("$name: cannot compute the skew from $out/$name/sinks.tsv and tree.tsv")
+    continue
+  fi
+  read -r ocv_skew ocv_late ocv_early ocv_credit < <(awk '
+    { value[$1] = $2 }
+    END { print value["skew_ps"], value["late_ps"], value["early_ps"], value["credit_ps"] }' "$out/$name/skew.txt")
+  [[ $ocv_skew =~ ^-?[0-9]+\.[0-9]$ ]] || { errors+=("$name: unreadable skew in $out/$name/skew.txt"); continue; }
+  figures[$name,ocv]="$ocv_skew $ocv_late $ocv_early $ocv_credit"
+  figures[$name,ocv,pins]="$(awk '$1 == "late_pin" || $1 == "early_pin" || $1 == "common_node" { printf "%s ", $2 }' "$out/$name/skew.txt")"
 done
 
 # Check that the flat sessions reach every sink of the levels alone
@@ -226,13 +238,18 @@ done
 # Judge the limits at SS
 limits=()
 if [[ -n ${figures[flat_SS,all]:-} ]]; then
-  read -r count high low skew early <<< "${figures[flat_SS,all]}"
+  read -r count high low spread early <<< "${figures[flat_SS,all]}"
   if awk -v value="$high" -v limit="$max_insertion" 'BEGIN { exit !(value > limit) }'; then
     limits+=("SS insertion delay $high ps is over the limit of $max_insertion ps")
   fi
-  if awk -v value="$skew" -v limit="$max_skew" 'BEGIN { exit !(value > limit) }'; then
-    limits+=("SS skew $skew ps is over the limit of $max_skew ps")
+fi
+if [[ -n ${figures[flat_SS,ocv]:-} ]]; then
+  read -r ocv_skew ocv_late ocv_early ocv_credit <<< "${figures[flat_SS,ocv]}"
+  if awk -v value="$ocv_skew" -v limit="$max_skew" 'BEGIN { exit !(value > limit) }'; then
+    limits+=("SS skew $ocv_skew ps is over the limit of $max_skew ps")
   fi
+else
+  errors+=("flat_SS: no skew figure")
 fi
 
 # Write one table row
@@ -253,19 +270,19 @@ summary=$out/summary.txt
   echo
   echo "Latencies in ps count from the mclk port to each register and macro clock pin, with the"
   echo "constraints' driving cell, derates and no source latency. Max and min are late latencies,"
-  echo "skew is their difference, and early min is the smallest early latency. flat times both"
+  echo "spread is their difference, and early min is the smallest early latency. flat times both"
   echo "levels from the top's port, top the top alone to the slices' clock pins, and slice the"
   echo "slice alone from its own port."
   echo
-  row session corner group sinks max min skew "early min"
+  row session corner group sinks max min spread "early min"
   for scope in flat top slice; do
     for corner in $corners; do
       name=${scope}_$corner
       for key in all "top registers" "slice clock pins" "slice registers" macros \
         u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7; do
         [[ -n ${figures[$name,$key]:-} ]] || continue
-        read -r count high low skew early <<< "${figures[$name,$key]}"
-        row "$scope" "$corner" "$key" "$count" "$high" "$low" "$skew" "$early"
+        read -r count high low spread early <<< "${figures[$name,$key]}"
+        row "$scope" "$corner" "$key" "$count" "$high" "$low" "$spread" "$early"
       done
     done
   done
@@ -276,6 +293,20 @@ summary=$out/summary.txt
       [[ -n ${figures[${scope}_$corner,all,pins]:-} ]] || continue
       read -r high_pin low_pin <<< "${figures[${scope}_$corner,all,pins]}"
       echo "$scope $corner latest $high_pin, earliest $low_pin"
+    done
+  done
+  echo
+  echo "Skew is the largest late latency of one sink less the early latency of another, less the"
+  echo "credit for their common clock path (late less early arrival at their nearest shared driver)."
+  echo
+  printf '%-8s %-6s %7s %9s %9s %8s  %s\n' session corner skew late early credit "late sink, early sink, common driver"
+  for scope in flat top slice; do
+    for corner in $corners; do
+      [[ -n ${figures[${scope}_$corner,ocv]:-} ]] || continue
+      read -r ocv_skew ocv_late ocv_early ocv_credit <<< "${figures[${scope}_$corner,ocv]}"
+      read -r late_pin early_pin common_node <<< "${figures[${scope}_$corner,ocv,pins]}"
+      printf '%-8s %-6s %7s %9s %9s %8s  %s, %s, %s\n' "$scope" "$corner" "$ocv_skew" "$ocv_late" "$ocv_early" \
+        "$ocv_credit" "$late_pin" "$early_pin" "$common_node"
     done
   done
   echo

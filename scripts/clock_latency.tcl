@@ -137,8 +137,53 @@ set port_early [arrival $port min]
 if {$port_late eq "" || $port_early eq ""} {
   error "no mclk arrival at the port"
 }
+# Return the pin that drives a pin's clock net, across the hierarchy
+proc clock_driver {pin} {
+  global drivers
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    error "clock pin [get_full_name $pin] has no net"
+  }
+  set key [get_full_name $net]
+  if {[info exists drivers($key)]} {
+    return $drivers($key)
+  }
+  set found {}
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set each [$pins next]
+    if {[$each is_driver]} {
+      lappend found $each
+    }
+  }
+  $pins finish
+  if {[llength $found] != 1} {
+    error "clock net $key has [llength $found] drivers"
+  }
+  set drivers($key) [lindex $found 0]
+  return $drivers($key)
+}
+
+# Return the clock input of the cell that drives a tree net
+proc clock_input {driver} {
+  set found {}
+  set pins [[$driver instance] pin_iterator]
+  while {[$pins has_next]} {
+    set each [$pins next]
+    if {[get_property $each direction] eq "input" && [llength [get_property $each clocks]]} {
+      lappend found $each
+    }
+  }
+  $pins finish
+  if {[llength $found] != 1} {
+    error "tree cell of [get_full_name $driver] has [llength $found] clock inputs"
+  }
+  return [lindex $found 0]
+}
+
 set table [open $reports/sinks.tsv w]
-puts $table "group\tplace\tpin\tlate_ps\tearly_ps"
+puts $table "group\tplace\tpin\tlate_ps\tearly_ps\tdriver"
+set tree_nodes {}
 set measured 0
 set other 0
 set unclocked {}
@@ -156,10 +201,44 @@ foreach entry $sinks {
   }
   set late [sta::time_sta_ui [expr {$late - $port_late}]]
   set early [sta::time_sta_ui [expr {$early - $port_early}]]
-  puts $table [format "%s\t%s\t%s\t%.1f\t%.1f" $group $place [get_full_name $pin] $late $early]
+  set driver [clock_driver $pin]
+  dict set tree_nodes [get_full_name $driver] $driver
+  puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s" $group $place [get_full_name $pin] $late $early [get_full_name $driver]]
   incr measured
 }
 close $table
+
+# Write the tree above the sinks, with the arrival at each driver
+# The common path of two sinks ends at their nearest shared driver, and its late less early
+# arrival there is the credit that the skew between them gets.
+set table [open $reports/tree.tsv w]
+puts $table "node\tparent\tlate_ps\tearly_ps"
+set written {}
+set pending [dict values $tree_nodes]
+while {[llength $pending]} {
+  set node [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set name [get_full_name $node]
+  if {[dict exists $written $name]} continue
+  dict set written $name 1
+  set late [arrival $node max]
+  set early [arrival $node min]
+  if {$late eq "" || $early eq ""} {
+    error "no mclk arrival at tree pin $name"
+  }
+  set late [sta::time_sta_ui [expr {$late - $port_late}]]
+  set early [sta::time_sta_ui [expr {$early - $port_early}]]
+  if {[$node is_top_level_port]} {
+    set parent -
+  } else {
+    set parent_pin [clock_driver [clock_input $node]]
+    set parent [get_full_name $parent_pin]
+    lappend pending $parent_pin
+  }
+  puts $table [format "%s\t%s\t%.1f\t%.1f" $name $parent $late $early]
+}
+close $table
+progress "wrote [dict size $written] tree drivers"
 progress "measured $measured mclk sinks, $other sinks of other clocks, [llength $unclocked] without a clock"
 set results [open $reports/results.txt w]
 puts $results "measured $measured"
