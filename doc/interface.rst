@@ -292,12 +292,14 @@ A write is accepted at a rising ``mclk`` edge at which ``stN_valid`` and
 same cycle. The block does not need ``valid`` to stay high until acceptance,
 and it counts a transfer only at an edge where both are 1. Each stream port
 has a two-entry skid buffer, and ``stN_ready`` is 1 when the buffer will hold
-fewer than two entries at the next edge. ``stf_ready`` is 1 when the flush
-queue will not be full at the next edge.
+fewer than two entries at the next edge. ``stf_ready`` is 1 in a cycle when
+fewer than ``FLUSH_DEPTH`` accepted flushes are unacknowledged, counting one
+whose ``stf_ack`` pulses in that cycle as acknowledged.
 
 ``stN_ready`` and ``stf_ready`` are also 0 while the ``mclk`` domain is in
-reset, while CTRL.ENABLE is 0 in ``mclk``, and after an ``mclk`` reset until
-the first settings transfer has arrived.
+reset (section Resets at the ports gives the edges), while CTRL.ENABLE is 0 in
+``mclk``, and after an ``mclk`` reset until the first settings transfer has
+arrived.
 
 ``stf_ack`` is a one-cycle pulse, at most one per cycle, with the buffer ID
 on ``stf_ack_buf``, which reads 0 in every other cycle. It has no ready, so
@@ -339,7 +341,8 @@ The block keeps these rules, and the testbench checks them.
   older than every write accepted later.
 * Writes of the two ports accepted in the same cycle, or between the same
   two flushes, are unordered with respect to each other. A byte written by
-  both such writes may end with either value.
+  both such writes may end with either value. All bytes of one line take the
+  values of one order of those writes.
 * ``stf_ack`` for flush F is raised in a later cycle than the ``drK_valid``
   of every line that holds a write older than F to F's buffer. Flushes are
   acknowledged in the order in which they were accepted, one pulse each. Two
@@ -464,13 +467,15 @@ its field always reads the built value.
        way 1 can still be hit and drain as usual, and a write of another
        buffer that hits a line in way 1 evicts it and takes way 1.
    * - STATUS.SETTINGS_BUSY
-     - 1 from the cycle after a CTRL write, and after either reset, until the
-       ``mclk`` side has acknowledged a transfer that carries the current
-       CTRL value
+     - 1 from the cycle after a CTRL write, and after either reset, until a
+       settings transfer that carries the current CTRL value has completed.
+       A STATUS read whose address phase is the data phase of a CTRL write
+       reads 1. It is also 1 in every read that shows STATUS.MCLK_RESET = 1.
    * - STATUS.MCLK_RESET
      - 1 while the ``mclk`` domain is in reset, seen through a flop in
-       ``mclk`` and a two-stage synchronizer, so it follows the reset by about
-       one ``mclk`` cycle and two to three ``hclk`` cycles at each end
+       ``mclk`` and a two-stage synchronizer. It rises @MCLK_RESET_RISE@
+       after ``mrst_n`` falls, and falls @MCLK_RESET_FALL@ after ``mrst_n``
+       rises.
 
 A read in the cycle after a write to the same register returns the new
 value. The counters are 32 bits wide, wrap, and are cleared only by the
@@ -483,11 +488,13 @@ Requests that meet
 ==================
 
 Two ports on one slice
-  When both port heads target one slice in one cycle, one is granted and the
+  A conflict is a cycle in which both heads target one slice that holds a
+  credit and neither is younger than a flush waiting to issue. Only a
+  conflict moves the round robin. In a conflict one head is granted and the
   other waits in its skid buffer. The port that lost the last conflict wins
   the next, and port 0 wins the first after reset. A port also waits while
-  the slice has no input credit. No order between the ports follows from
-  this.
+  the slice has no input credit, or while its head is younger than a flush
+  waiting to issue. No order between the ports follows from this.
 
 Two ports on one line in one cycle
   The two writes reach the slice in either order, one cycle or more apart, and
@@ -556,8 +563,26 @@ AHB access while ``mclk`` is in reset
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. The
-minimum reset lengths are given in the specification, section Resets.
+No port accepts a transfer while the logic behind it is in reset. Each reset
+pin is sampled at the rising edges of its own clock, at both ends of the
+reset, and the reset takes effect at the second edge after the first one at
+which the pin is seen low. The edges are named as follows:
+
+* E1 is the first rising ``mclk`` edge at which ``mrst_n`` is low, and E2 to
+  E5 are the ``mclk`` edges after it.
+* R1 is the first rising ``mclk`` edge at which ``mrst_n`` is high again,
+  and R2 to R5 are the ``mclk`` edges after it.
+* H1 is the first rising ``hclk`` edge at which ``hrst_n`` is low, and H2
+  and H3 are the ``hclk`` edges after it.
+
+A pin that changes close to an edge can be taken at that edge or at the next
+one. The minimum reset lengths are given in the specification, section
+Minimum reset lengths.
+
+The ``mclk`` reset takes effect at E3, where every ``mclk`` register of the
+top takes its reset value. The slices take it at E5, two edges later,
+through two pipeline flops in the top. The top's ``mclk`` registers work
+normally again from R3 and the slices from R5.
 
 .. list-table::
    :header-rows: 1
@@ -566,29 +591,41 @@ minimum reset lengths are given in the specification, section Resets.
      - During ``mrst_n``
      - After ``mrst_n`` ends
    * - ``stN_ready``, ``stf_ready``
-     - The reset takes effect at the first ``mclk`` edge at which ``mrst_n``
-       is low. ``ready`` can still be 1 at that edge, and a transfer there is
-       discarded with the rest of the state. The master must not count it as
-       accepted. ``ready`` is 0 from the following cycle.
-     - 1 once the settings transfer that follows the reset has arrived and
-       CTRL.ENABLE is 1. A transfer offered in the first cycle with
-       ``ready`` = 1 is accepted.
+     - Up to and including E3 the ports work as in normal operation, so
+       ``ready`` can be 1 at E1, E2 and E3. A transfer at any edge at which
+       ``mrst_n`` is low is discarded with the rest of the state, and the
+       master must not count it as accepted. ``ready`` is 0 from the cycle
+       after E3 until the reset has ended.
+     - 1 once a settings transfer begun after the reset has arrived with
+       CTRL.ENABLE at 1. A transfer begun before the reset never sets the
+       ``mclk`` settings after it, so the ports open only with the CTRL
+       value in force and stay not ready while CTRL.ENABLE is 0. At the
+       rated clocks, with ``hrst_n`` high and CTRL.ENABLE at 1, ``ready`` is
+       1 at most @N@ ``mclk`` cycles after ``mrst_n`` rises. A transfer
+       offered in the first cycle with ``ready`` = 1 is accepted.
    * - ``stf_ack``
-     - 0. Unacknowledged flushes are discarded and never acknowledged.
+     - can still pulse in the cycles after E1 and E2. Such a pulse
+       acknowledges the oldest unacknowledged flush as in normal operation,
+       because its writes have left the block. ``stf_ack`` is 0 from the
+       cycle after E3, and the flushes still unacknowledged are discarded
+       and never acknowledged.
      - acknowledges only flushes accepted after the reset
    * - ``drK_valid``
-     - can still pulse in the first two or three cycles of the reset,
-       because the slices enter reset two ``mclk`` cycles after the top. It
-       is 0 from then on, and lines held in the cache are discarded.
+     - can still pulse in the cycles after E1 to E4, because the slices take
+       the reset at E5. It is 0 from the cycle after E5, and lines held in
+       the cache are discarded.
      - each drain port holds ``DRAIN_CREDITS`` credits
    * - ``drK_credit``
-     - A credit returned while the slices are in reset, or in the first
-       cycles of the reset, is lost with the rest of the state. The channel
-       controller must be reset with ``mclk`` too.
-     - counted once the slices have left reset, two cycles after the top
+     - A credit returned before the slices take the reset at E5, or during
+       the reset, is lost with the rest of the state. The channel controller
+       must be reset with ``mclk`` too.
+     - counted from R5, when the slices have left reset
    * - ``ahb_*``
      - normal operation
      - normal operation
+
+The ``hclk`` reset takes effect at H3, where every ``hclk`` register takes
+its reset value, CTRL included.
 
 .. list-table::
    :header-rows: 1
@@ -597,24 +634,30 @@ minimum reset lengths are given in the specification, section Resets.
      - During ``hrst_n``
      - After ``hrst_n`` ends
    * - ``ahb_hreadyout``
-     - 0, so that no transfer completes. A transfer whose address phase
-       falls in the reset is not performed, and its data phase completes
-       after the reset as a read of 0 or an ignored write.
-     - 1 within four ``hclk`` edges after ``hrst_n`` rises (two synchronizer
-       edges and the output flop). An access in the first cycle with
-       ``ahb_hreadyout`` = 1 is served.
+     - can still be 1 at H1, H2 and H3. A transfer whose data phase ends at
+       or before H3 completes as usual, and a read returns the register. A
+       CTRL write whose data phase ends at H1, H2 or H3 is undone at H3,
+       where CTRL takes its reset value 0x1. ``ahb_hreadyout`` is 0 from the
+       cycle after H3 until the reset has ended, and a transfer whose data
+       phase had not ended by H3 completes after the reset as a read of 0 or
+       an ignored write.
+     - rises at the third ``hclk`` edge at which ``hrst_n`` is high (two
+       synchronizer edges and the output flop). An access in the first
+       cycle with ``ahb_hreadyout`` = 1 is served.
    * - registers
-     - reset values
-     - CTRL holds its reset value, and the counters read 0 until the first
-       snapshot after the reset, at most about 20 ``hclk`` cycles later. It
-       shows the running ``mclk`` counts, which only the ``mclk`` reset
-       clears.
+     - reset values from H3
+     - CTRL holds its reset value. While ``mclk`` runs out of reset, STATUS
+       reads MCLK_RESET = 0 from the first access served, and
+       SETTINGS_BUSY = 1 until the settings transfer that follows the reset
+       completes. The counters read 0 until the first snapshot after the
+       reset, within 20 ``hclk`` cycles after ``hrst_n`` rises. It shows the
+       running ``mclk`` counts, which only the ``mclk`` reset clears.
    * - ``st*``, ``stf_*``, ``drK_*``
      - not interrupted
      - the ``mclk`` settings return to the defaults (ENABLE = 1,
-       ONE_WAY = 0) once the transfer that follows the reset arrives. Until
-       then each setting holds a value written before the reset or its
-       default.
+       ONE_WAY = 0) once the transfer that follows the reset arrives, within
+       20 ``hclk`` cycles after ``hrst_n`` rises. Until then each setting
+       holds a value written before the reset or its default.
 
 Note that an ``hclk`` reset alone sets CTRL.ENABLE back to 1, so stream
 ports stopped by software start accepting again.

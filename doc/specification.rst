@@ -202,10 +202,11 @@ the tap's credit flop at t+3, a new grant at t+4), so 4 credits sustain
 exactly one write per cycle to one slice. A register added anywhere in this
 loop needs a fifth credit and a larger input buffer.
 
-When both heads target one slice that holds a credit, one is granted, round
-robin. The port that lost the last conflict wins the next, and port 0 wins the
-first after reset. Heads that target different slices are granted in the same
-cycle.
+A conflict is a cycle in which both heads target one slice that holds a
+credit and neither is younger than a flush waiting to issue. Only a conflict
+moves the round robin. In a conflict one head is granted, and the port that
+lost the last conflict wins the next. Port 0 wins the first conflict after
+reset. Heads that target different slices are granted in the same cycle.
 
 Flush order at the top
 ----------------------
@@ -495,33 +496,57 @@ document, section Registers.
 
 The settings cross into ``mclk`` through ``wcc_cdc_settings``, a four-phase
 request and acknowledge with the settings held in an ``hclk`` register while
-the request is high. The ``hclk`` side sends the settings again after every
-CTRL write, after its own reset and after the ``mclk`` domain leaves reset,
-which it sees through a synchronized copy of the ``mclk`` reset. It starts no
-new request until the acknowledge reads idle. The ``mclk`` side loads the
-settings when its synchronized request rises and raises the acknowledge. The
-two domains therefore agree on the settings after a reset of either one
-alone.
+the request is high. The ``hclk`` side sees the ``mclk`` reset through the
+``mclk`` running flag, a top ``mclk`` register that is 0 while the domain is
+in reset, synchronized into ``hclk``. It sends the settings again after
+every CTRL write, after its own reset and after the ``mclk`` domain leaves
+reset. It starts no new request until the acknowledge reads idle, and it
+drops a request that is up while it sees the ``mclk`` domain in reset. The
+``mclk`` side answers only a request that it has seen low since its own
+reset. It then loads the settings when its synchronized request is high and
+its acknowledge low, and raises the acknowledge. No settings transfer begun
+before an ``mclk`` reset can therefore set the ``mclk`` settings after it,
+and the ports open after the reset only with the CTRL value in force. The
+holding register loads only outside the ``hclk`` reset, because ``mclk`` may
+still load it from a request raised just before that reset. The two domains
+therefore agree on the settings after a reset of either one alone.
+
+STATUS.SETTINGS_BUSY is 1 while a transfer is due or in flight, in the data
+phase of a CTRL write and while the synchronized running flag shows the
+``mclk`` reset, so it reads 1 in every read that shows STATUS.MCLK_RESET = 1.
 
 The counters run in ``mclk`` and cross into ``hclk`` through
 ``wcc_cdc_counters``. The ``hclk`` side requests continuously. On its
 synchronized request the ``mclk`` side copies all four counters into a
 holding register at one edge and raises the acknowledge, and the ``hclk``
-side loads the holding register on the synchronized acknowledge.
+side loads the holding register on the synchronized acknowledge. The holding
+register is not loaded while the ``mclk`` domain is in reset, so a snapshot
+that ``hclk`` takes during an ``mclk`` reset is consistent.
+
+The synchronizers of the crossings (both request and acknowledge pairs and
+the running flag) have no reset. Right after a reset of their own domain
+they show the other domain's level rather than a reset value, so the
+handshakes resume from the other side's state, and after an ``hrst_n``
+reset alone STATUS reads MCLK_RESET = 0 from the first access served.
 
 
 Resets
 ======
 
 ``mrst_n`` resets the ``mclk`` domain and ``hrst_n`` the ``hclk`` domain. Both
-are active low, asserted asynchronously and released through a two-stage
-``wcc_reset_sync`` in their own domain, whose output falls at once with the
-pin and rises two edges after it. Behind the synchronizers no register has
-an asynchronous reset, so every functional register can be a scan flop. The
-top pipelines the synchronized ``mclk`` reset to each slice's ``rst_n``
-through two flop stages, the same for every slice, so the slices enter and
-leave reset two ``mclk`` cycles after the top. In ``test_mode`` both
-synchronizers pass the pin straight through.
+are active low. Each pin is sampled at both ends of the reset by the first
+stage of a two-stage ``wcc_reset_sync`` in its own domain, and in functional
+mode no other register samples a reset pin. There is no asynchronous clear
+anywhere in the block. The synchronizer's output follows the pin one edge
+after the first stage has sampled a new level, at either end of the reset,
+so the registers behind it see the change at the second edge after that
+sample. Every register behind it resets synchronously, so each reset takes
+effect at one edge for every register of its domain, and every functional
+register can be a scan flop. The top pipelines the synchronized ``mclk``
+reset to each slice's ``rst_n`` through two flop stages, the same for every
+slice, so the slices take and leave the reset two ``mclk`` edges after the
+top. In ``test_mode`` both synchronizers are bypassed, and the pin drives
+the registers' synchronous resets directly.
 
 Control registers reset synchronously. These have no reset:
 
@@ -534,14 +559,20 @@ Control registers reset synchronously. These have no reset:
 * the two holding registers of the clock crossings, so that a reset of one
   domain cannot change data that the other domain is sampling
 * the two reset pipeline stages, which carry the reset itself
+* both stages of the two reset synchronizers, which sample the pin itself
+* both stages of every crossing synchronizer (section Register block and
+  clock crossings)
 
-The ``mclk`` reset takes effect at the first ``mclk`` edge at which
-``mrst_n`` is low. A handshake at that edge is discarded, and ``ready`` is 0
-only from the following cycle. The slices enter reset two cycles later, so a
-slice can still send a line in the first two or three cycles of the reset.
-The top drops the input credits and ``fl_done`` pulses of those cycles, which
-is consistent because the channel controllers are reset with ``mclk`` as
-well.
+The edge names below are those of the interface document, section Resets at
+the ports. The ``mclk`` reset takes effect at E3, the second ``mclk`` edge
+after E1, which is the first edge at which ``mrst_n`` is low. Up to and
+including E3 the top works as in normal operation, and a transfer at E1, E2
+or E3 is discarded at E3 with the rest of the state. The slices take the
+reset at E5, so a slice can still send a line, return an input credit or
+pulse ``fl_done`` in the cycles after E1 to E4. Those returns are lost with
+the rest of the state, which is consistent because the channel controllers
+are reset with ``mclk`` as well. The top's ``mclk`` registers work normally
+again from R3 and the slices from R5.
 
 .. list-table::
    :header-rows: 1
@@ -549,37 +580,50 @@ well.
    * - Reset
      - Effect
    * - ``mrst_n`` alone
-     - Every ``mclk`` register returns to its reset value. Lines held in the
-       cache are discarded without draining, unacknowledged flushes are
-       discarded and never acknowledged, and input and drain credits return
-       to their initial values. The stream and flush ports are not ready from
-       the first edge of the reset until the settings transfer from ``hclk``
-       has arrived after the reset ends. The ``hclk`` domain keeps CTRL,
-       reports the reset in STATUS.MCLK_RESET about one ``mclk`` and two to
-       three ``hclk`` cycles late, and keeps the last counter snapshot until
-       the next one arrives.
+     - Every ``mclk`` register of the top takes its reset value at E3 and
+       every slice register at E5. Lines held in the cache are discarded
+       without draining, unacknowledged flushes are discarded and never
+       acknowledged, and input and drain credits return to their initial
+       values. The stream and flush ports are not ready from the cycle after
+       E3 until a settings transfer from ``hclk`` has arrived after the reset
+       ends. The ``hclk`` domain keeps CTRL, and keeps the last counter
+       snapshot until the next one arrives. It reports the reset in
+       STATUS.MCLK_RESET through the running flag, which takes its reset
+       value at E3 and leaves it at R3, and a two-stage synchronizer.
    * - ``hrst_n`` alone
-     - Every ``hclk`` register returns to its reset value, CTRL included.
-       The ``hclk`` side then sends the default settings, so the ``mclk``
-       copy returns to the defaults a few cycles later. Stream traffic is not
-       interrupted. The ``mclk`` counters keep counting, because only the
-       ``mclk`` reset clears them, and the counter registers read 0 until
-       the next snapshot arrives, at most about 20 ``hclk`` cycles later.
+     - Every ``hclk`` register takes its reset value at H3, the second
+       ``hclk`` edge after the first one at which ``hrst_n`` is low, CTRL
+       included. The ``hclk`` side then sends the default settings, so the
+       ``mclk`` copy returns to the defaults within 20 ``hclk`` cycles after
+       ``hrst_n`` rises. Stream traffic is not interrupted. The ``mclk``
+       counters keep counting, because only the ``mclk`` reset clears them,
+       and the counter registers read 0 until the next snapshot arrives,
+       within 20 ``hclk`` cycles after ``hrst_n`` rises.
    * - both
      - Both domains return to their reset values. The settings are sent once
        both resets have ended and the ``hclk`` side has seen the ``mclk``
        reset end, and the stream and flush ports become ready when they
        arrive.
 
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. Either clock may stop
+while neither reset is asserted. With ``hclk`` stopped the ports keep working
+on the settings in force. With ``mclk`` stopped the registers answer, the
+counters keep their last snapshot, MCLK_RESET reads 0, and SETTINGS_BUSY
+stays 1 after a CTRL write until ``mclk`` runs again.
 
 Minimum reset lengths
 ---------------------
 
-Inside its own domain a reset needs one clock edge of its synchronized
-output, because every register resets synchronously. The two pipeline stages
+Inside its own domain a reset needs its pin sampled low at one clock edge,
+because the synchronizer's output is then low at one edge and every register
+resets synchronously. A pulse shorter than a clock period can fall between
+two edges and be missed entirely, and an edge inside the first stage's setup
+and hold window around either end of the pulse can take the pin either way.
+A pin held low for k periods of its own clock is therefore sampled low at no
+fewer than k - 1 edges, and the synchronizer's output, and every register
+that it resets, stays in reset for that many cycles. The two pipeline stages
 to the slices delay the slices' reset but do not shorten it. The length is
-therefore set by what the other domain must observe.
+set by what the other domain must observe.
 
 .. list-table::
    :header-rows: 1
@@ -589,24 +633,27 @@ therefore set by what the other domain must observe.
      - Time needed
      - Minimum
    * - ``mrst_n``
-     - The ``hclk`` side reads the ``mclk`` reset, and the acknowledge flops
-       of both handshakes, through two-stage synchronizers. A level is
-       sampled cleanly by at least one ``hclk`` edge only if it lasts two
-       ``hclk`` periods.
+     - The ``hclk`` side reads the ``mclk`` running flag, and the
+       acknowledge flops of both handshakes, through two-stage
+       synchronizers. The flag is 0 from E3 to R3, one cycle for each edge
+       at which ``mrst_n`` is sampled low. A level is sampled cleanly by at
+       least one ``hclk`` edge only if it lasts two ``hclk`` periods.
      - 5,000 ps, 4.4 ``mclk`` cycles
      - 8 ``mclk`` cycles (9,136 ps, 3.6 ``hclk`` periods)
    * - ``hrst_n``
      - The ``mclk`` side reads the request flops of both handshakes through
        two-stage synchronizers and needs them low for two ``mclk`` periods.
-       They stay low from the first ``hclk`` edge of the reset until at
-       least two edges after its release.
+       They are 0 from H3 until at least the third ``hclk`` edge at which
+       ``hrst_n`` is high, one cycle for each edge at which ``hrst_n`` is
+       sampled low.
      - 2,284 ps, under one ``hclk`` period
      - 4 ``hclk`` cycles (10,000 ps)
 
-Both minimums carry margin over the time needed. The ``mrst_n`` minimum
-leaves more than one ``hclk`` period over the two that the ``hclk``
-synchronizers need, and the ``hrst_n`` minimum spans the two-edge release of
-the synchronizer twice.
+Both minimums carry margin over the time needed. At 8 ``mclk`` cycles the
+running flag is 0 for at least 7 cycles (7,994 ps), more than one ``hclk``
+period over the two that the ``hclk`` synchronizers need. At 4 ``hclk``
+cycles the request flops are 0 for at least 3 ``hclk`` periods (7,500 ps),
+more than three times what the ``mclk`` synchronizers need.
 
 
 Floorplan
@@ -1111,7 +1158,7 @@ the registers.
      - 380 ps (``mclk`` chains), 830 ps (``hclk`` chain)
      - a third of the period, since the tester drives these pins only in
        ``shift``
-   * - ``mrst_n``, ``hrst_n`` to their synchronizers
+   * - ``mrst_n``, ``hrst_n`` to the first stage of their synchronizers
      - none (asynchronous)
      - one period of their own clock as a maximum delay, with no hold check,
        so that the wire stays short of the synchronizer's resolution time
@@ -1215,12 +1262,12 @@ Shift-mode exceptions
 In ``shift`` the top's constraints time ``mrst_n`` and ``hrst_n`` against their
 clocks, because with ``test_mode`` at 1 each pin drives its domain's
 synchronous resets directly. The same constraints set a false path from each
-pin to the two flops of its reset synchronizer. The proof is structural:
-``wcc_reset_sync`` gives ``rst_out_n = test_mode ? rst_in_n : sync_n``, and
-the synchronizer's flops are left out of the scan chains, so with ``test_mode``
-at 1 neither flop reaches a register, and the recovery and removal of their
-clear pins cannot change what any register captures. In ``func`` the pins
-are released through the synchronizers and their hold is not timed.
+pin to the first stage of its reset synchronizer. The proof is structural:
+``wcc_reset_sync`` gives ``rst_out_n = test_mode ? rst_in_n : sync_n``, so
+with ``test_mode`` at 1 the path from the pin through the synchronizer's
+stages reaches no register's reset. In ``func`` each pin is sampled by the
+first stage of its synchronizer, within one period of its own clock, and its
+hold is not timed.
 
 Macro timing
 ------------
