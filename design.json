@@ -43,7 +43,9 @@
       "+test=workload",
       "+test=slice_workload",
       "+test=latency",
-      "+test=evict"
+      "+test=evict",
+      "+test=reset_edges",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

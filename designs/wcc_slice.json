@@ -54,7 +54,8 @@
       "+test=ahb",
       "+test=workload",
       "+test=slice_workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=reset_edges"
     ],
     "instance": "dut.u_slice0"
   },
