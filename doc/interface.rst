@@ -473,9 +473,11 @@ its field always reads the built value.
        reads 1. It is also 1 in every read that shows STATUS.MCLK_RESET = 1.
    * - STATUS.MCLK_RESET
      - 1 while the ``mclk`` domain is in reset, seen through a flop in
-       ``mclk`` and a two-stage synchronizer. It rises @MCLK_RESET_RISE@
-       after ``mrst_n`` falls, and falls @MCLK_RESET_FALL@ after ``mrst_n``
-       rises.
+       ``mclk`` and a two-stage synchronizer. The flop changes at E3 and at
+       R3, two to three ``mclk`` cycles after ``mrst_n`` changes (section
+       Resets at the ports), and the synchronizer adds two ``hclk`` edges. A
+       STATUS read therefore shows the new value when its data is registered
+       four or five ``hclk`` edges after ``mrst_n`` falls or rises.
 
 A read in the cycle after a write to the same register returns the new
 value. The counters are 32 bits wide, wrap, and are cleared only by the
@@ -601,8 +603,9 @@ normally again from R3 and the slices from R5.
        ``mclk`` settings after it, so the ports open only with the CTRL
        value in force and stay not ready while CTRL.ENABLE is 0. At the
        rated clocks, with ``hrst_n`` high and CTRL.ENABLE at 1, ``ready`` is
-       1 at most @N@ ``mclk`` cycles after ``mrst_n`` rises. A transfer
-       offered in the first cycle with ``ready`` = 1 is accepted.
+       1 at most 14 ``mclk`` cycles after ``mrst_n`` rises, or 18 where
+       each synchronizer on the way resolves a change one edge late. A
+       transfer offered in the first cycle with ``ready`` = 1 is accepted.
    * - ``stf_ack``
      - can still pulse in the cycles after E1 and E2. Such a pulse
        acknowledges the oldest unacknowledged flush as in normal operation,

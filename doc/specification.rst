@@ -1460,15 +1460,24 @@ slices are tested where they stand, through the top.
        ``FIGURE slice_writes_per_kcycle``
    * - ``+test=latency``
      - the full-line latency and the 7-cycle write latency
+   * - ``+test=reset_edges``
+     - the ports around the edges at which each reset takes effect (E1 to E5
+       and H1 to H3 in the interface document, section Resets at the ports)
+   * - ``+test=crossings``
+     - STATUS and the settings and counter crossings around each reset, with
+       resets at many phases against a CTRL write, the ports kept shut after
+       an ``mclk`` reset that meets a settings transfer, and the figures of
+       ready and STATUS.MCLK_RESET after each end of an ``mclk`` reset
 
 Mutant survivors
 ----------------
 
-The mutants check of ``signoff`` leaves five survivors at the current draw, two
-at the top and three in the slice. None changes a port of its level, so no
-testbench that sees only the ports can catch them. ``scripts/mutant_proofs.sh``
+The mutants check of ``signoff`` leaves six survivors at the current draw,
+three at the top and three in the slice. Five change no port of their level, so
+no testbench that sees only the ports can catch them. ``scripts/mutant_proofs.sh``
 (``make mutant-proofs``) shows this with formal proofs, which you can run again
-after any change to the RTL.
+after any change to the RTL. The sixth, in the settings crossing, has no proof
+and is explained below the table.
 
 .. list-table::
    :header-rows: 1
@@ -1488,6 +1497,16 @@ after any change to the RTL.
        The top is still in reset then and drops it, provided ``mrst_n`` lasts its
        minimum of 8 ``mclk`` cycles. A one-cycle pulse would show it.
      - ``reset_credit`` and ``top_reset``
+   * - top
+     - ``!req_sync`` stuck at 1 in the ``armed`` flag of the settings
+       crossing's ``mclk`` side
+     - A request still up from before an ``mclk`` reset can be loaded after
+       it. The ``hclk`` side drops that request once it sees the reset, at
+       most about 9.8 ns after E3, and the first edge at which the mutant
+       could load it comes 10.3 ns after E3 with an 8-cycle reset, so no
+       input within the specification shows it when every synchronizer
+       resolves at its first edge.
+     - none
    * - slice
      - Bit 0 of the merged buffer ID inverted
      - Every buffer ID is relabelled inside the slice and only compared for
@@ -1515,6 +1534,12 @@ smtbmc with z3 proves each miter by k-induction, which is unbounded. A
 negative case with a real output change (``order_any`` stuck at 1 in
 ``head_full``) must fail with a counterexample. One run took 18 minutes on
 four cores and printed ``8 passed, 0 failed``.
+
+The ``armed`` flag is kept for the case that simulation cannot show: where
+the ``hclk`` synchronizer of the running flag resolves a change one edge late,
+the stale request stays up one ``hclk`` period longer, past the mutant's first
+loading edge. A proof would need the two clock rates, which the proofs here do
+not model, since each miter steps every register on one clock.
 
 A bench test that probed the macros' pins did kill the mask read survivor, but
 the sign-off design check forbids a bench that reaches inside the design, so it
