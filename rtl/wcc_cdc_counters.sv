@@ -29,6 +29,8 @@ module wcc_cdc_counters (
   logic         ack_q;
   logic         ack_sync;
   logic         hold_load;
+  logic         armed;
+  logic [1:0]   idle_count;
   logic         hold_clk;
   logic [127:0] hold_q;
   logic         snapshot_load;
@@ -76,13 +78,18 @@ module wcc_cdc_counters (
 
   // The reset term keeps the holding register still through an mclk reset, while hclk may
   // still load from an acknowledge raised just before it.
-  assign hold_load = mclk_rst_n && req_sync && !ack_q;
+  assign hold_load = mclk_rst_n && armed && req_sync && !ack_q;
 
+  // Answer only a request raised after the mclk reset. One still up from before the reset
+  // may already have been answered, and a second answer would start a handshake that hclk
+  // does not expect.
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
+      armed <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_sync;
+      armed <= armed || !req_sync;
+      ack_q <= armed && req_sync;
     end
   end
 
@@ -105,11 +112,15 @@ module wcc_cdc_counters (
     .q   (ack_sync)
   );
 
+  // Wait for three idle acknowledge cycles after the hclk reset before the first request,
+  // so that an acknowledge of a request cut short by the reset has passed the synchronizer.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
-      req_q <= 1'b0;
+      idle_count <= 2'd0;
+      req_q      <= 1'b0;
     end else begin
-      req_q <= !ack_sync;
+      idle_count <= (idle_count == 2'd3) ? idle_count : (ack_sync ? 2'd0 : idle_count + 2'd1);
+      req_q      <= !ack_sync && (idle_count == 2'd3);
     end
   end
 
