@@ -609,7 +609,12 @@ Both clocks must run while either reset is asserted. Either clock may stop
 while neither reset is asserted. With ``hclk`` stopped the ports keep working
 on the settings in force. With ``mclk`` stopped the registers answer, the
 counters keep their last snapshot, MCLK_RESET reads 0, and SETTINGS_BUSY
-stays 1 after a CTRL write until ``mclk`` runs again.
+stays 1 after a CTRL write until ``mclk`` runs again. Two limits follow from
+the synchronizers. ``mclk`` must run until R3, the third edge at which
+``mrst_n`` is high, or the ``mclk`` domain stays in reset and MCLK_RESET
+reads 1 until ``mclk`` runs again. ``hclk`` must run after an ``mclk`` reset
+until SETTINGS_BUSY reads 0, because the ports stay not ready until the
+settings transfer that follows the reset has arrived.
 
 Minimum reset lengths
 ---------------------
