@@ -661,8 +661,8 @@ its reset value, CTRL included.
        ONE_WAY = 0) once the transfer that follows the reset arrives, within
        20 ``hclk`` cycles after ``hrst_n`` rises. Until then each setting
        holds a value written before the reset, or its default. This includes
-       a value from a CTRL write whose data phase ended at H1 or H2: its
-       transfer can start before H3 and reach ``mclk``, although CTRL itself
+       a value from a CTRL write whose data phase ended at H1: its
+       transfer can start at H2 and reach ``mclk``, although CTRL itself
        returns to its reset value at H3.
 
 Note that an ``hclk`` reset alone sets CTRL.ENABLE back to 1, so stream
