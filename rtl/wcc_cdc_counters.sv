@@ -6,6 +6,7 @@ module wcc_cdc_counters (
   input  logic        hclk,
   input  logic        hclk_rst_n,
   input  logic        scan_en,
+  input  logic        mclk_running,
   input  logic [1:0]  write_events,
   input  logic [7:0]  full_events,
   input  logic [7:0]  partial_events,
@@ -114,13 +115,15 @@ module wcc_cdc_counters (
 
   // Wait for three idle acknowledge cycles after the hclk reset before the first request,
   // so that an acknowledge of a request cut short by the reset has passed the synchronizer.
+  // Drop the request while mclk is in reset, since the mclk side ignores a request that was
+  // up before its reset.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
       idle_count <= 2'd0;
       req_q      <= 1'b0;
     end else begin
       idle_count <= (idle_count == 2'd3) ? idle_count : (ack_sync ? 2'd0 : idle_count + 2'd1);
-      req_q      <= !ack_sync && (idle_count == 2'd3);
+      req_q      <= mclk_running && !ack_sync && (idle_count == 2'd3);
     end
   end
 

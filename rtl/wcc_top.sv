@@ -241,6 +241,7 @@ module wcc_top #(
     .hclk           (hclk),
     .hclk_rst_n     (hclk_reset_n),
     .scan_en        (scan_en),
+    .mclk_running   (mclk_running),
     .write_events   (write_event),
     .full_events    (tap_full),
     .partial_events (tap_partial),
