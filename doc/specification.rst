@@ -519,9 +519,18 @@ The counters run in ``mclk`` and cross into ``hclk`` through
 ``wcc_cdc_counters``. The ``hclk`` side requests continuously. On its
 synchronized request the ``mclk`` side copies all four counters into a
 holding register at one edge and raises the acknowledge, and the ``hclk``
-side loads the holding register on the synchronized acknowledge. The holding
-register is not loaded while the ``mclk`` domain is in reset, so a snapshot
-that ``hclk`` takes during an ``mclk`` reset is consistent.
+side loads the holding register on the synchronized acknowledge. The reset
+rules follow the settings crossing. The ``hclk`` side drops its request while
+it sees the ``mclk`` domain in reset, and after its own reset it waits for
+three cycles of an idle acknowledge before the first request, so that the
+acknowledge of a request cut short by the reset has passed its synchronizer.
+The ``mclk`` side answers only a request that it has seen low since its own
+reset, and does not load the holding register while it is in reset. Without
+these rules an acknowledge from before a reset can arrive after it and start
+a second handshake that never ends, after which ``hclk`` samples the holding
+register while it changes. The first snapshot after an ``hrst_n`` reset alone
+arrives within 20 ``hclk`` cycles of ``hrst_n`` rising, and the first after an
+``mclk`` reset starts again from 0.
 
 The synchronizers of the crossings (both request and acknowledge pairs and
 the running flag) have no reset. Right after a reset of their own domain
