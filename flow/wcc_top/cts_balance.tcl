@@ -209,7 +209,15 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$off < 0} {
       add_delay $root $steps {*}[[$root getInst] getLocation]
       dict set changes $root [list $off $steps]
-    } elseif {[remove_delay $root $steps]} {
+      continue
+    }
+
+    # Take away only buffers that leave the group no more than 10 ps early. A group that
+    # sits halfway between two chain lengths would otherwise swing between 10 ps late and
+    # 10 ps early in every round (u_tap3's gate at +10.1 and -10.1 ps with a 20.2 ps
+    # buffer in top-route-20's first tree step).
+    set steps [expr {min($steps, int(floor(($off + 10.0) / $step)))}]
+    if {$steps >= 1 && [remove_delay $root $steps]} {
       dict set changes $root [list $off [expr {-$steps}]]
     } elseif {$off > $late_limit} {
       set late [expr {max($late, $off)}]
