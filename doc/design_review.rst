@@ -413,3 +413,66 @@ them major. Where the fix column says open, nothing has been changed for it.
      - The slice buffer is now placed in the channel below the pin. The
        channel's width is given in the section Floorplan.
      - specification
+
+Reset synchronizers and clock crossings
+---------------------------------------
+
+The reset scheme changed from asynchronous assertion to synchronizers that
+sample each reset pin at both ends, and the crossings' synchronizers lost
+their resets (specification, sections Register block and clock crossings and
+Resets). The change was read against the requirements and the plan by a
+reviewer with no part in it, who worked resets of both domains through the
+RTL at every phase of each handshake, with synchronizer models that resolve
+either way. Six faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ``mrst_n`` low for 7 ``mclk`` cycles, or ``hrst_n`` for 3 ``hclk``
+       cycles, just under the minimums: an acknowledge of the counter
+       crossing from before the reset arrives after it, a second handshake
+       starts and never ends, and ``hclk`` then samples the counters'
+       holding register while it changes. At the minimums the margin was
+       under one cycle.
+     - medium
+     - The counters' ``mclk`` side answers only a request seen low since
+       its reset, and its ``hclk`` side drops the request while ``mclk`` is
+       in reset and waits three idle acknowledge cycles after its own reset.
+     - crossing simulation with metastable synchronizers
+       (``scripts/cdc_sim.sh``), ``+test=resets``, ``+test=crossings``
+   * - X2
+     - ``hclk`` stopped right after ``mrst_n`` rises: the ports stay not
+       ready, although the documents said they work with ``hclk`` stopped.
+     - medium
+     - The specification and integration notes state that ``hclk`` must run
+       after an ``mclk`` reset until SETTINGS_BUSY reads 0.
+     - ``+test=crossings`` (stopped clocks)
+   * - X3
+     - ``mclk`` stopped at R1 or R2: MCLK_RESET reads 1, although the
+       documents said it reads 0 with ``mclk`` stopped.
+     - low
+     - The documents state that ``mclk`` must run until R3.
+     - ``+test=crossings`` (stopped clocks)
+   * - X4
+     - Three figures of the interface document were left open.
+     - low
+     - Filled from the crossings run and bounded there.
+     - ``+test=crossings``
+   * - X5
+     - A CTRL write whose data phase ends at H1 is undone in CTRL at H3,
+       but its transfer starts at H2 and reaches ``mclk``.
+     - low
+     - The interface document, section Resets at the ports, states it.
+     - ``+test=crossings`` (undone write)
+   * - X6
+     - The testbench still modelled the former reset edge.
+     - low
+     - The testbench follows the edges E3, E5 and H3.
+     - ``+test=reset_edges``
