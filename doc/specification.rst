@@ -1608,17 +1608,30 @@ project's own checks on the final layouts:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``84bb88a`` (``FLUSH_DEPTH`` of 8). From then on
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit ``84bb88a`` (``FLUSH_DEPTH`` of 8). From then on
+an RTL change needs a reason from a report, a review or a failing test. These
+changes followed.
 
-One change followed, at commit ``0ba58c3``, for a failing test: the top's
-gate-level simulation in its whole sign-off (top-route-2) stopped at the first
-``mclk`` edge on a slice assertion, because the slice's ``rst_n`` comes from the
-top's two reset pipeline stages, which have no reset (section Resets) and are
-unknown until two edges have passed. The slice's assertions now wait until
-``rst_n`` has been low once, and stand under ``ifndef SYNTHESIS``. Synthesis
-ignores assertions, and both levels' synthesized netlists were byte-identical
-before and after the change; the top's gate-level simulation then passed.
+.. list-table::
+   :header-rows: 1
+
+   * - Commits
+     - Reason
+     - Change
+   * - ``0ba58c3``
+     - the top's gate-level simulation stopped at the first ``mclk`` edge on
+       a slice assertion, since the slice's ``rst_n`` is unknown for two
+       edges after power-up
+     - the slice's assertions wait until ``rst_n`` has been low once; both
+       synthesized netlists were byte-identical before and after
+   * - ``907de59``, ``18126c9``, ``434a5d4``
+     - faults at the ports with legal input: the resets were asserted
+       asynchronously into synchronously reset registers, STATUS misread
+       around both resets, and a settings transfer begun before an ``mclk``
+       reset could set the settings after it; and the counter crossing's
+       review finding X1 (design review)
+     - sections Register block and clock crossings and Resets; the slice's
+       RTL is unchanged
 
 Outlines at RTL freeze
 ----------------------
