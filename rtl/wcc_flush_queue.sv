@@ -172,9 +172,20 @@ module wcc_flush_queue #(
     pending_count1 <= (issue && next_exists) ? entry_count1[next_issue_index] : accepted1_next;
   end
 
+  // Assertions, for simulation only. They wait for the first reset, since the reset
+  // synchronizer samples its pin and rst_n is unknown for the first edges after power-up.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the issue index against the pending copy and the tail
-  assert property (@(posedge clk) disable iff (!rst_n) !issue || pending);
-  assert property (@(posedge clk) disable iff (!rst_n) pending || (issue_index == tail));
-  assert property (@(posedge clk) disable iff (!rst_n) !push || !entry_valid[tail]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !issue || pending);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pending || (issue_index == tail));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || !entry_valid[tail]);
+`endif
 
 endmodule

@@ -112,8 +112,19 @@ module wcc_port (
     end
   end
 
+  // Assertions, for simulation only. They wait for the first reset, since the reset
+  // synchronizer samples its pin and rst_n is unknown for the first edges after power-up.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // grant only a held write, accept only into a free entry
-  assert property (@(posedge clk) disable iff (!rst_n) !grant || head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !accept || !skid_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !grant || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !accept || !skid_valid);
+`endif
 
 endmodule

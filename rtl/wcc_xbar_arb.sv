@@ -84,14 +84,25 @@ module wcc_xbar_arb (
     marker_buf <= flush_buf;
   end
 
+  // Assertions, for simulation only. They wait for the first reset, since the reset
+  // synchronizer samples its pin and rst_n is unknown for the first edges after power-up.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check one grant per slice, no write beside a marker and the credit range
-  assert property (@(posedge clk) disable iff (!rst_n) (grant != 2'b11) || ((head_slice0 & head_slice1) == 8'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !flush_issue || (grant == 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (grant != 2'b11) || ((head_slice0 & head_slice1) == 8'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !flush_issue || (grant == 2'b00));
 
   for (genvar k = 0; k < 8; k++) begin : g_credit_check
     logic [2:0] count;
     assign count = credit_count[k];
-    assert property (@(posedge clk) disable iff (!rst_n) count <= SLICE_CREDITS);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count <= SLICE_CREDITS);
   end
+`endif
 
 endmodule

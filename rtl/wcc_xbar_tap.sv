@@ -83,8 +83,19 @@ module wcc_xbar_tap (
     end
   end
 
+  // Assertions, for simulation only. They wait for the first reset, since the reset
+  // synchronizer samples its pin and rst_n is unknown for the first edges after power-up.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that launches never share a slice or meet a marker
-  assert property (@(posedge clk) disable iff (!rst_n) !(select0 && select1));
-  assert property (@(posedge clk) disable iff (!rst_n) !marker_valid || !(select0 || select1));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(select0 && select1));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !marker_valid || !(select0 || select1));
+`endif
 
 endmodule
