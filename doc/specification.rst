@@ -1632,6 +1632,11 @@ changes followed.
        review finding X1 (design review)
      - sections Register block and clock crossings and Resets; the slice's
        RTL is unchanged
+   * - ``eb0140c``
+     - the slice's gate-level simulation stopped on a top assertion from a
+       random start, since the top's ``rst_n`` is unknown until the reset
+       synchronizer has passed two edges
+     - the top's assertions wait until ``rst_n`` has been low once
 
 Outlines at RTL freeze
 ----------------------
