@@ -445,21 +445,22 @@ either way. Six faults were shown.
      - The counters' ``mclk`` side answers only a request seen low since
        its reset, and its ``hclk`` side drops the request while ``mclk`` is
        in reset and waits three idle acknowledge cycles after its own reset.
-     - crossing simulation with metastable synchronizers
-       (``scripts/cdc_sim.sh``), ``+test=resets``, ``+test=crossings``
+     - ``+test=resets`` and ``+test=crossings`` at the minimum lengths. No
+       test in the tree reaches the shorter resets of the failing case, and
+       none models a synchronizer that resolves late. Open
    * - X2
      - ``hclk`` stopped right after ``mrst_n`` rises: the ports stay not
        ready, although the documents said they work with ``hclk`` stopped.
      - medium
      - The specification and integration notes state that ``hclk`` must run
        after an ``mclk`` reset until SETTINGS_BUSY reads 0.
-     - ``+test=crossings`` (stopped clocks)
+     - no test yet. Open
    * - X3
      - ``mclk`` stopped at R1 or R2: MCLK_RESET reads 1, although the
        documents said it reads 0 with ``mclk`` stopped.
      - low
      - The documents state that ``mclk`` must run until R3.
-     - ``+test=crossings`` (stopped clocks)
+     - no test yet. Open
    * - X4
      - Three figures of the interface document were left open.
      - low
@@ -470,7 +471,8 @@ either way. Six faults were shown.
        but its transfer starts at H2 and reaches ``mclk``.
      - low
      - The interface document, section Resets at the ports, states it.
-     - ``+test=crossings`` (undone write)
+     - ``+test=reset_edges`` checks that CTRL reads 0x1 after such a write.
+       The transfer's effect in ``mclk`` is not tested. Open
    * - X6
      - The testbench still modelled the former reset edge.
      - low
