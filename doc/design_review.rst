@@ -324,9 +324,10 @@ them major. Where the fix column says open, nothing has been changed for it.
        estimates give about 94 ps inside a slice and 110 to 118 ps between
        slices.
      - major
-     - Open. The definition of C8 stands, and the clock latency script
-       reports late less late only. The figure with the early derate is not
-       measured.
+     - The specification defines the skew with the early derate and the
+       common-path credit, and the clock latency script judges that figure.
+       It measures 149.4 ps at SS on top-route-21 with slice-route-9, over
+       the 100 ps cap. Open (signoff/pending, clock-skew).
      - clock latency script
    * - D2
      - The trunk's 251 ps is a tree-step estimate, the kind that read the
