@@ -10,11 +10,21 @@ ASAP7 with RVT and LVT cells only (no SLVT) at 875 MHz.
 
 ![Routed slice (slice-route-9): ten macros in the middle, input and lookup logic to the north, drain logic to the south](runs/pictures/wcc_slice_route9.png)
 
-![Routed top (top-route-18): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route18.png)
+![Routed top (top-route-21): the eight slices in a row, the band with the ports, taps and register block above them, the clock channel below](runs/pictures/wcc_top_route21.png)
 
-**Status: signed off, release 1.2.** Release 1.2 ([doc/release_notes.rst](doc/release_notes.rst)) hands over slice-route-9 and top-route-18. `make signoff` in a clean clone ([runs/make_signoff.rst](runs/make_signoff.rst), eighth run; top-route-18 built there from its floorplan at `b522eb3`, slice-route-9 and the top's synthesis by the same clone's earlier invocation at `5385eca`) passed every step: SIGNOFF PASS at `wcc_slice` (28 checks) and at `wcc_top` (29 checks, DRC and LVS clean), and the project's own checks, among them the mclk insertion delay and skew across both levels (561.7 ps and 97.8 ps at SS against 595 and 100 ps), flat timing across both levels, both scan shifts, the trunk layer check, the Vt census and the four-state check. `signoff run --release` at `5d3c28e` gave SIGNOFF PASS at both levels ([runs/release.rst](runs/release.rst)). Every figure below comes from these layouts unless its run says otherwise. What stays open (thin margins, steps that do not always run, survivors proved equivalent) is listed under What is open and in [signoff/pending](signoff/pending).
-
-**Clock structure.** The fourth clock structure ([runs/clock_structure.rst](runs/clock_structure.rst)) puts the slice's root and band clock nets on M5 and M6 at three times the width (slice-route-9's latest register 274.3 ps from its pin, 309.4 ps in slice-route-8), lets a band group of the top stay at most 20 ps after the slices' total, and stands the top trunk's three levels (trunk, halves with pairs, slice buffers) on rows of their own in the clock channel, so that each level's wide run along the channel has a row of M6 to itself. With all three on one row (top-route-16) the router changed tracks through M4 and M5 and the clock latency missed (601.1 ps); with rows of their own the routed trunk reaches the slice pins at 268.3 to 282.3 ps and stays on M6. Release 1.1 (slice-route-8, top-route-14) missed both caps (613.2 and 103.3 ps).
+**Status: not signed off.** The top's RTL was changed after release 1.2 to mend its reset and
+settings crossings: both reset synchronizers now sample their pin at both ends, so each reset
+takes effect at one edge for every register (interface, section Resets at the ports), the
+crossing synchronizers have no reset, and neither crossing lets a handshake begun before a
+reset act after it. The slice's RTL is unchanged. top-route-21 lays out the repaired top on
+slice-route-9, which was rebuilt here with a byte-identical final netlist and views. It was
+built to GDS, but `signoff`, flat timing, the scan shift simulations and `make signoff` have
+not been run on it. The clock latency script reads 566.5 ps of insertion delay (cap 595 ps)
+and **149.4 ps of skew at SS against the 100 ps cap**, now measured with the early derate and
+the credit of the common clock path; that target is missed (signoff/pending, clock-skew).
+Release 1.2 ([doc/release_notes.rst](doc/release_notes.rst)) was signed off on the former RTL
+(slice-route-9, top-route-18), whose skew was judged late against late only. Rows of the table
+below that name top-route-18 are that layout's figures and are not the repaired design's.
 
 ## Targets and results
 
@@ -34,8 +44,8 @@ excerpts of that build are in [runs/wcc_slice_reports.rst](runs/wcc_slice_report
 | Clock slew, top | 60 ps at TT | 31.9 ps at the worst pin (20.7 ps in top-route-14; 78.0 ps in top-route-12, before the eco stage's clock leaf step) | top-route-18 |
 | mclk setup and hold, top | as above | setup +29.5 ps at SS and hold +5.9 ps at FF, met in both modes at SS, TT and FF, with no eco repair; 6,079 hold buffers (2,385 on input ports, 1,514 on scan, 2,180 functional; 5,895 in top-route-14) | top-route-18 |
 | Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +1.7 ps (inside slice 5), func FF hold +5.9 ps, +24.5 ps hold and +53.6 ps setup across the boundary (-0.1 ps hold on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-18 with slice-route-9 |
-| Insertion delay | at most 595 ps across both levels | 561.7 ps late at SS at the latest register (a tap register; the slices' latest at 543.7 ps); 613.2 ps in release 1.1 (top-route-14), 631.9 ps in top-route-10, 657.0 ps with the second structure, 710.5 ps with the first | top-route-18 with slice-route-9 |
-| Skew across both levels | at most 100 ps | 97.8 ps at SS, from slice 6's macros (463.9 ps) to a tap register (561.7 ps); slice pins 14.0 ps apart; 103.3 ps in release 1.1, 122.0 ps in top-route-10 | top-route-18 with slice-route-9 |
+| Insertion delay | at most 595 ps across both levels | 566.5 ps late at SS at the latest register (a tap register; the slices' latest at 544.9 ps) | top-route-21 with slice-route-9 |
+| Skew across both levels | at most 100 ps, with 5% OCV | **149.4 ps at SS, missed**: a tap register at 566.5 ps late against slice 6's data macro 1 at 403.9 ps early, 13.2 ps of common-path credit; the late-only spread is 102.4 ps | top-route-21 with slice-route-9 |
 | SLVT instances | 0 in every netlist | 0 in the synthesized and final netlists of both levels | slice-route-9, top-route-18 |
 | Slice size | 22,000 cells (estimate) | 22,944 cells from synthesis, 5,380 flops | slice-route-4 |
 | Top size | 15,000 cells (estimate), FLUSH_DEPTH 8 to 32 | 19,014 cells from synthesis at FLUSH_DEPTH 8 | top-route-2 |
@@ -75,7 +85,7 @@ placement, the Vt census and the floorplan check on that database, the slice vie
 top's synthesis, and `signoff run --early` on the placed slice and on the top's netlist. It
 ends with a line `N passed, M failed`.
 
-The RTL is frozen at commit `84bb88a`; one later change, at `0ba58c3`, touched only simulation assertions, for a failing gate-level simulation at the top, and left both synthesized netlists byte-identical. Both outlines at freeze are given in the specification,
+The RTL was frozen at commit `84bb88a`; the changes after it are listed in the specification, section RTL freeze (the last, `eb0140c`, touched only simulation assertions). Both outlines at freeze are given in the specification,
 section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.68 x 181.71 um.
 
 ## Layout
@@ -95,11 +105,22 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 
 ## What is open
 
-- The skew across both levels meets its cap by 2.2 ps (97.8 ps at SS). The band's delay
-  chains are set at the tree step to the slices' total on the tree step's estimate of the
-  trunk, and the routed trunk on its own rows reaches the slice pins earlier than that
-  estimate, so the band's registers now come up to 18.0 ps after the slices' latest register
-  (runs/clock_structure.rst, top-route-18).
+- top-route-21, the layout of the repaired RTL, is not signed off: `signoff` at both levels,
+  flat timing, the scan shift simulations and `make signoff` were not run on it. The slice's
+  whole sign-off on the repaired top RTL failed gatesim on a top assertion from a random
+  start; the assertions now wait for the first reset and gatesim passes alone, but the whole
+  sign-off was not run again (signoff/pending, top-signoff).
+- The skew across both levels is 149.4 ps at SS against 100 ps, with the early derate and the
+  common-path credit (signoff/pending, clock-skew). The slice clocks its macros up to 65 ps
+  ahead of its latest register for the macros' hold, and the 5% derates on the 550 ps of path
+  that a slice macro and a band register do not share add about 50 ps. No clock structure
+  change has been tried against it.
+- Four findings of the review of the reset change have no test in the tree (design review,
+  X1 to X3 and X5): resets shorter than the minimums, stopped clocks after a reset, and a
+  CTRL write undone at H3 that reaches `mclk`. The crossings are simulated only with
+  synchronizers that resolve at their first edge.
+- The reset structure check (`make reset-check`, in CI) fails on any asynchronous flop and on
+  a reset pin that reaches more than its synchronizer's first stage; it passes on the RTL.
 - slice-route-9's setup margin is +1.7 ps at SS (+13.4 ps in slice-route-8): the wide root
   and band nets moved the three bands' arrival apart from what the tree step's delay buffers
   were placed for, and the tree step's wire estimate does not see the wide nets.
@@ -123,7 +144,7 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   `+test=evict`), because every write reserves a victim entry for two cycles and there are two
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
-- The mutant runs leave three survivors at the slice and two at the top. None changes a port: `make mutant-proofs` proves four equivalent at the ports and the fifth (the slice's `wr_credit` reset) unobservable for resets of the specified minimum length (specification, section Mutant survivors; listed in signoff/pending).
+- The mutant runs leave three survivors at the slice and four at the top. `make mutant-proofs` proves four equivalent at the ports and the slice's `wr_credit` reset unobservable for resets of the specified minimum length. The two in the crossings (the settings crossing's `armed` flag and the counter crossing's wait after an `hclk` reset) show only where a synchronizer resolves late or a reset is shorter than its minimum, and have no proof (specification, section Mutant survivors; signoff/pending).
 - `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw and
   further draws (top-route-18 seeds 2 and 3, slice-route-9 seed 2) pass; no run has checked
   the whole die (runs/release.rst).
