@@ -2,6 +2,19 @@
 WCC release notes
 =================
 
+After release 1.2
+=================
+
+The top's RTL has changed since release 1.2 (specification, section RTL
+freeze): the reset synchronizers sample their pins at both ends, the crossing
+synchronizers have no reset, and neither crossing lets a handshake begun
+before a reset act after it. No release has been made of it. Its layout,
+top-route-21 on slice-route-9, was built to GDS but not signed off. Its skew
+across both levels, now measured with the early derate and the common-path
+credit, is 149.4 ps at SS against the 100 ps cap, so that target is missed.
+Release 1.2's 97.8 ps was late less late only, and release 1.2 is therefore
+not signed off against this target either.
+
 Release 1.2
 ===========
 
