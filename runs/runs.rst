@@ -399,3 +399,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,188.8
      - `clock structure <clock_structure.rst>`_, `make signoff <make_signoff.rst>`_
+   * - top-route-21
+     - wcc_top
+     - GDS, not signed off
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - `reset repair layouts <reset_repair.rst>`_
