@@ -142,7 +142,11 @@ if {$step eq "repair"} {
       incr hold_misses
     }
   }
-  if {!$setup_misses && !$hold_misses} {
+  # Without a miss, only the first mode's session goes on, and only where the level has changes
+  # of its own to make (ECO_STRAIGHTEN). In top-route-21 nothing missed, so the clock leaf step
+  # never ran, and sign-off read 67.9 ps of clock slew at u_tap1/full_event against 60.
+  set prepare_only [expr {!$setup_misses && !$hold_misses}]
+  if {$prepare_only && !([env_var_exists_and_non_empty ECO_STRAIGHTEN] && $::env(ECO_PREPARE) == 1)} {
     say "$mode: nothing violates at [join $::env(CORNERS) { or }], no repair"
     exit
   }
@@ -167,6 +171,14 @@ if {$step eq "repair"} {
   if {[env_var_exists_and_non_empty ECO_STRAIGHTEN]} {
     source $::env(ECO_STRAIGHTEN)
     set straightened [straighten_runs $block]
+  }
+
+  if {$prepare_only && [llength $straightened] == 0} {
+    say "$mode: nothing violates at [join $::env(CORNERS) { or }] and the level changed nothing, no repair"
+    exit
+  }
+  if {$prepare_only} {
+    say "$mode: nothing violates at [join $::env(CORNERS) { or }], [llength $straightened] cells changed by the level"
   }
 
   # Route the moved runs globally before the repairs read their routes

@@ -50,10 +50,13 @@ foreach mode $modes {
 }
 
 # Repair each mode in turn
+# The first mode's session also runs the level's changes ahead of the repairs (ECO_STRAIGHTEN)
+# when no timing misses, since those mend clock slew and skew that setup and hold do not show.
 set input $routed
 foreach mode $modes {
   set output $objects/eco_$mode.odb
   file delete $output
+  set ::env(ECO_PREPARE) [expr {$mode eq [lindex $modes 0]}]
   session repair $mode $input $output
   if {[file exists $output]} {
     set input $output
