@@ -455,13 +455,16 @@ either way. Six faults were shown.
      - medium
      - The specification and integration notes state that ``hclk`` must run
        after an ``mclk`` reset until SETTINGS_BUSY reads 0.
-     - no test yet. Open
+     - ``+test=crossings``: ``hclk`` stopped 0 to 8 edges after ``mrst_n``
+       rises; the ports stay shut while no transfer has begun and open
+       within 12 ``mclk`` cycles of the first ``hclk`` edge
    * - X3
      - ``mclk`` stopped at R1 or R2: MCLK_RESET reads 1, although the
        documents said it reads 0 with ``mclk`` stopped.
      - low
      - The documents state that ``mclk`` must run until R3.
-     - no test yet. Open
+     - ``+test=crossings``: ``mclk`` stopped at R1 and at R2, STATUS read in
+       every ``hclk`` cycle
    * - X4
      - Three figures of the interface document were left open.
      - low
@@ -473,7 +476,9 @@ either way. Six faults were shown.
      - low
      - The interface document, section Resets at the ports, states it.
      - ``+test=reset_edges`` checks that CTRL reads 0x1 after such a write.
-       The transfer's effect in ``mclk`` is not tested. Open
+       ``+test=crossings`` writes CTRL = 0 ending at H1 under traffic at
+       eight phases and checks that the defaults are in force in ``mclk``
+       20 ``hclk`` cycles after ``hrst_n`` rises
    * - X6
      - The testbench still modelled the former reset edge.
      - low

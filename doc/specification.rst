@@ -1489,7 +1489,18 @@ slices are tested where they stand, through the top.
      - STATUS and the settings and counter crossings around each reset, with
        resets at many phases against a CTRL write, the ports kept shut after
        an ``mclk`` reset that meets a settings transfer, and the figures of
-       ready and STATUS.MCLK_RESET after each end of an ``mclk`` reset
+       ready and STATUS.MCLK_RESET after each end of an ``mclk`` reset.
+       Stopped clocks: ``hclk`` stopped 0 to 8 edges after ``mrst_n`` rises
+       (the ports stay shut while no transfer has begun, and open within 12
+       ``mclk`` cycles of the first ``hclk`` edge), ``mclk`` stopped at R1
+       and at R2 (STATUS reads 0x3 until three ``hclk`` edges after R3, and
+       ready follows within 14 cycles once ``mclk`` runs), ``mclk`` stopped
+       well after R3 with a CTRL write (SETTINGS_BUSY stays 1 and the
+       counters keep their snapshot until ``mclk`` runs, then clears within
+       20 ``hclk`` cycles), and CTRL = 0 written with its data phase ending
+       at H1 of an ``hclk`` reset under traffic, at eight phases (the
+       defaults are in force in ``mclk`` 20 ``hclk`` cycles after
+       ``hrst_n`` rises)
 
 Mutant survivors
 ----------------
