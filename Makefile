@@ -39,6 +39,7 @@ help:
 	@echo "make flat-timing    flat timing of both levels in both modes at SS and FF"
 	@echo "make clock-latency  mclk insertion delay and skew across both levels"
 	@echo "make xcheck         four-state simulation of the RTL after reset"
+	@echo "make cdc-sim        clock crossings of wcc_top with metastable synchronizer models (CDC_ARGS for options)"
 	@echo "make reset-check    reset pins reach only their synchronizers, and no flop resets asynchronously"
 
 # Run-time platform without SLVT
@@ -155,7 +156,7 @@ reports:
 	  $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
 
 # The project's own checks on the final layouts
-.PHONY: scan-sim flat-timing clock-latency xcheck reset-check
+.PHONY: scan-sim flat-timing clock-latency xcheck cdc-sim reset-check
 scan-sim:
 	scripts/scan_shift.sh wcc_slice $(SLICE_RESULTS)/6_final.v
 	scripts/scan_shift.sh wcc_top $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
@@ -165,6 +166,10 @@ clock-latency:
 	scripts/clock_latency.sh
 xcheck:
 	scripts/xcheck.sh
+# A long run outside CI, for example: make cdc-sim CDC_ARGS="-n 50 -j 12"
+CDC_ARGS ?=
+cdc-sim:
+	scripts/cdc_sim.sh $(CDC_ARGS)
 reset-check:
 	scripts/reset_check.sh
 

@@ -446,9 +446,12 @@ either way. Six faults were shown.
      - The counters' ``mclk`` side answers only a request seen low since
        its reset, and its ``hclk`` side drops the request while ``mclk`` is
        in reset and waits three idle acknowledge cycles after its own reset.
-     - ``+test=resets`` and ``+test=crossings`` at the minimum lengths. No
-       test in the tree reaches the shorter resets of the failing case, and
-       none models a synchronizer that resolves late. Open
+     - ``+test=resets`` and ``+test=crossings`` at the minimum lengths, and
+       the crossing simulation (``make cdc-sim``, specification, section
+       Crossing simulation) with synchronizer models that resolve either
+       way, at the minimum lengths and below. With ``-n 12`` every run at 7
+       and 3 and at 6 and 2 cycles passed; 1 of 12 at 5 and 2 cycles failed,
+       which is listed in ``signoff/pending``
    * - X2
      - ``hclk`` stopped right after ``mrst_n`` rises: the ports stay not
        ready, although the documents said they work with ``hclk`` stopped.

@@ -1502,6 +1502,124 @@ slices are tested where they stand, through the top.
        defaults are in force in ``mclk`` 20 ``hclk`` cycles after
        ``hrst_n`` rises)
 
+Crossing simulation
+-------------------
+
+In the testbench each synchronizer is a plain pair of registers, so every
+change crosses at the same edge. The crossing simulation
+``scripts/cdc_sim.sh`` (``make cdc-sim``, and in CI) runs ``wcc_top`` in
+Icarus with models of ``wcc_sync`` and ``wcc_reset_sync`` from ``tb/cdc`` in
+place of the RTL files. The models have the same ports and stages, but a
+first stage that samples within a window after its input changed takes a
+random value, so each synchronizer resolves a change at one edge or at the
+next. The window is 40 ps unless you give another with ``-w``, and a change
+in the same time step as the sampling edge always counts as inside it.
+
+The testbench ``tb/cdc/wcc_cdc_tb.sv`` runs ``mclk`` at 1,142 ps and
+``hclk`` at 2,500 ps with up to 5 ps of jitter on every edge. It writes on
+both stream ports, flushes, returns drain credits, and reads and writes the
+registers throughout. A run has 80 steps. Each step applies one of these
+reset cases at a random phase and then waits for quiet:
+
+* ``mrst_n`` alone, ``hrst_n`` alone, or both with a random offset, at the
+  run's lengths
+* the same, started in one of 48 slots of 500 ps after a CTRL write, so that
+  a reset meets every cycle of the settings transfer
+* ``mrst_n`` or ``hrst_n`` alone for up to four times the run's length
+
+During an ``hrst_n`` alone a STATUS read waits in its address phase, so it is
+the first access served after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen at
+   * - SETTINGS_BUSY reads 1 in every STATUS read that shows MCLK_RESET = 1
+     - STATUS
+   * - The first access after an ``hrst_n`` alone reads MCLK_RESET = 0, where
+       ``mrst_n`` has been high for 60 ns
+     - STATUS
+   * - Once quiet, SETTINGS_BUSY reads 0 within 100 reads, the ``mclk``
+       settings equal CTRL, and both stream ports show CTRL.ENABLE as ready
+     - STATUS, CTRL, ``st0_ready``, ``st1_ready``, probes
+   * - No settings transfer begun before the edge at which the ``mclk`` reset
+       takes effect sets the ``mclk`` settings after it
+     - probes
+   * - The other domain samples each holding register only once it has been
+       stable for one ``mclk`` period (1,142 ps)
+     - probes
+   * - Every counter snapshot holds the four counts of one ``mclk`` edge, as
+       counted from the ports
+     - probes, ports
+   * - Once quiet, a snapshot has arrived within the last 40 ``hclk`` cycles,
+       and the counter registers equal the counts of the ports since the last
+       ``mclk`` reset
+     - counter registers, ports
+
+The probes are nine signals inside the design, listed together in the
+testbench: both synchronized resets, both holding registers, the clocks that
+load and sample them, the settings load, and the ``mclk`` settings with
+their valid flag. The rule that a testbench sees only the ports applies to
+the sign-off testbench, and this simulation is not part of it.
+
+A run is one seed at one pair of reset lengths. By default there are eight
+runs at the minimum lengths (8 ``mclk`` and 4 ``hclk`` cycles) and four at
+each step of a margin sweep below them (7 and 3, 6 and 2, 5 and 2). The runs
+at the minimum lengths decide the verdict. The interface document, section
+Resets at the ports, asks for no shorter reset, so the sweep's runs are
+reported and listed, but decide the verdict only with ``-a``. The 20 runs
+take about 90 seconds on four cores. For a long run, give more seeds, for
+example ``make cdc-sim CDC_ARGS="-n 50 -j 12"``. To run the simulation on
+the RTL of another commit, unpack it with ``git archive COMMIT rtl | tar -x
+-C DIR`` and give ``-r DIR``. Where that RTL gives ``wcc_sync`` a reset port
+or asserts ``wcc_reset_sync`` asynchronously, the script compiles the models
+to match.
+
+Results of ``scripts/cdc_sim.sh -j 4`` (20 runs), and of ``-n 12`` (60
+runs) for the present RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs passed at 8 and 4
+     - Runs passed below
+     - Errors
+   * - present, ``-n 12``
+     - 24 of 24
+     - 35 of 36: all at 7 and 3 and at 6 and 2, 11 of 12 at 5 and 2
+     - 1 sample of the counter holding register 166 ps after it changed,
+       after an ``mclk`` reset taken for 5 cycles
+   * - present, default
+     - 8 of 8
+     - 11 of 12, the same error at 5 and 2
+     - as above
+   * - 18126c9, before the counter crossing's request was dropped during an
+       ``mclk`` reset
+     - 0 of 8
+     - 0 of 12
+     - 383 quiet checks with no counter snapshot for 40 ``hclk`` cycles or
+       more: the ``hclk`` side kept a request up through an ``mclk`` reset,
+       which the ``mclk`` side, answering only a request seen low since its
+       reset, never answered
+   * - 907de59, before the counter crossing's reset rules
+     - 8 of 8
+     - 6 of 12: 4 of 4 at 7 and 3, 1 of 4 at 6 and 2, 1 of 4 at 5 and 2
+     - 10 samples of the counter holding register 15 to 157 ps after it
+       changed, in runs at 6 and 2 and at 5 and 2
+   * - 17f49f7, before the reset and settings repairs
+     - 0 of 8
+     - 0 of 12
+     - 292 first reads after an ``hrst_n`` alone with MCLK_RESET = 1, 72
+       settings loads from a transfer begun before the ``mclk`` reset, 36
+       STATUS reads with MCLK_RESET = 1 and SETTINGS_BUSY = 0
+
+The present RTL has a margin of two ``mclk`` cycles below the minimum
+``mrst_n`` length at the counter crossing: with 5 cycles, ``hclk`` can sample
+the counter holding register while it changes. The miss is listed in
+``signoff/pending``.
+
 Mutant survivors
 ----------------
 

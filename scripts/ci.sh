@@ -35,6 +35,7 @@ check reset-check tests/reset_check/run.sh
   check bench-top signoff run signoff/wcc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-top
   check bench-slice signoff run signoff/wcc_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-bench-slice
   check xcheck scripts/xcheck.sh
+  check cdc-sim scripts/cdc_sim.sh -j 4
   echo "$passed $failed ${failures[*]:-}" > build/ci/bench.result
 ) &
 bench_job=$!
