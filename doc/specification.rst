@@ -1623,12 +1623,12 @@ the counter holding register while it changes. The miss is listed in
 Mutant survivors
 ----------------
 
-The mutants check of ``signoff`` leaves six survivors at the current draw,
-three at the top and three in the slice. Five change no port of their level, so
+The mutants check of ``signoff`` leaves seven survivors at the current draw,
+four at the top and three in the slice. Five change no port of their level, so
 no testbench that sees only the ports can catch them. ``scripts/mutant_proofs.sh``
 (``make mutant-proofs``) shows this with formal proofs, which you can run again
-after any change to the RTL. The sixth, in the settings crossing, has no proof
-and is explained below the table.
+after any change to the RTL. The other two, in the settings and counter
+crossings, have no proof and are explained below the table.
 
 .. list-table::
    :header-rows: 1
@@ -1657,6 +1657,16 @@ and is explained below the table.
        could load it comes 10.3 ns after E3 with an 8-cycle reset, so no
        input within the specification shows it when every synchronizer
        resolves at its first edge.
+     - none
+   * - top
+     - ``idle_count == 2'd3`` stuck at 1 in the request of the counter
+       crossing's ``hclk`` side
+     - The ``hclk`` side no longer waits three idle acknowledge cycles after
+       its reset before the first request, which design review finding X1
+       added for resets shorter than the minimum. With ``hrst_n`` low for at
+       least 4 ``hclk`` cycles an acknowledge from before the reset has
+       ended before the request, so no input within the specification shows
+       it in the testbench.
      - none
    * - slice
      - Bit 0 of the merged buffer ID inverted
@@ -1691,6 +1701,17 @@ the ``hclk`` synchronizer of the running flag resolves a change one edge late,
 the stale request stays up one ``hclk`` period longer, past the mutant's first
 loading edge. A proof would need the two clock rates, which the proofs here do
 not model, since each miter steps every register on one clock.
+
+The crossing simulation (section Crossing simulation), with synchronizer
+models that resolve either way, was run on each of the two crossing
+survivors with ``-a -n 4 -j 2``. Neither fails a run at the minimum lengths
+(8 of 8 passed for each). Below them, the ``armed`` survivor failed all 12
+runs at 7 and 3, 6 and 2 and 5 and 2 cycles (68 settings loads from a
+transfer begun before the ``mclk`` reset), where the present RTL passed 11
+of 12; the ``idle_count`` survivor failed 1 of 4 runs at 6 and 2 and 4 of 4
+at 5 and 2 (samples of the counter holding register while it changed). So
+each shows only with resets shorter than the specification allows, and
+neither is killed by a check that decides a verdict.
 
 A bench test that probed the macros' pins did kill the mask read survivor, but
 the sign-off design check forbids a bench that reaches inside the design, so it
