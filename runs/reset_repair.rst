@@ -28,8 +28,9 @@ netlist and its slow, fast and LEF views have the checksums of the view manifest
        the slice's gatesim failed on a top assertion
    * - top-route-21
      - ``eb0140c``
-     - GDS
-     - final layout of the repaired RTL; not signed off
+     - GDS, then ``make signoff`` at ``069efea``
+     - top sign-off failed on clock slew; trunk layer check and clock
+       latency failed (below)
 
 The slice's whole sign-off on slice-route-9 with the top RTL at ``434a5d4``
 failed gatesim in 18 of 18 runs::
@@ -41,7 +42,33 @@ and passed every other check but record (bench figures moved). With the top's
 assertions waiting for the first reset, ``--only lock,design,bench,gatesim``
 passed (18 of 18). The whole sign-off was not run again.
 
-The clock latency script on top-route-21 with slice-route-9 reads::
+``make signoff`` at ``069efea`` (layouts up to date, 18 steps, about an hour)
+on top-route-21 with slice-route-9 gave, from ``build/signoff-all/summary.txt``
+and the step logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff`` at the slice
+     - SIGNOFF PASS (28 checks)
+   * - ``signoff`` at the top
+     - SIGNOFF FAIL on clocks alone (28 passed): ``slew/func/TT: 67.884 ps
+       (at most 60), u_tap1/full_event$_SDFF_PN0_/CLK; 1 of 5256 pins
+       over``, the same in shift. Setup +18.2 ps at SS, hold +6.7 ps at FF,
+       power 630.15 mW, DRC and LVS pass
+   * - trunk layers
+     - FAIL: ``clock_band_west1_feed8_out has 6.3 um below M6, 4 um allowed
+       for 2 pins`` (4.5 um of M4 at the feeder's input pin)
+   * - clock latency
+     - FAIL, below
+   * - flat timing, scan shifts (36 chains), four-state check, reset
+       check, Vt census, hold buffer count
+     - pass (func SS setup +1.7 ps inside slice 5; 5,778 hold buffers at
+       the top)
+
+The clock latency script read::
 
     flat     SS     all                    48277     566.5     464.1    102.4     403.9
     session  corner    skew      late     early   credit  late sink, early sink, common driver
@@ -49,5 +76,10 @@ The clock latency script on top-route-21 with slice-route-9 reads::
     slice    SS        86.9     274.3     180.8      6.6  u_drain.g_victim[1].data[28]$_DFF_P_/CLK, u_data1.u_macro/wclk, clock_root_buffer/Y
     CLOCK LATENCY FAIL
 
-Not run on top-route-21: ``signoff`` at the top, flat timing, the scan shift
-simulations, the trunk layer check and ``make signoff``.
+The register with the slew miss, u_tap1/full_event, stood 27.4 um from its
+leaf buffer while a sibling leaf buffer on the same parent net stood 9.6 um
+away. The eco stage's clock leaf step would have moved it, but it ran only
+inside a repair session, and no mode missed setup or hold, so no session
+repaired anything. The stage now runs the level's own changes in the first
+mode's session whenever the level sets them (commit message of the timing
+ECO change), which gives top-route-22.

@@ -401,11 +401,11 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - `clock structure <clock_structure.rst>`_, `make signoff <make_signoff.rst>`_
    * - top-route-21
      - wcc_top
-     - GDS, not signed off
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - GDS of the repaired RTL (``eb0140c``) on slice-route-9; eco stage repaired nothing and skipped its clock leaf step; ``make signoff``: slice SIGNOFF PASS, top SIGNOFF FAIL on clock slew (67.9 ps at TT on u_tap1/full_event), trunk layers fail on 1 net, clock latency 566.5 / 149.4 ps (fail), flat timing and scan shifts pass
+     - +18.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,173.1
      - `reset repair layouts <reset_repair.rst>`_
