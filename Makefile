@@ -147,7 +147,7 @@ views: slice-views-final top-final
 # Hand-off reports and Vt census from the last sign-off runs of both levels
 # The layout names label the excerpts; give the runs' names from runs/runs.rst.
 SLICE_LAYOUT ?= slice-route-9
-TOP_LAYOUT ?= top-route-18
+TOP_LAYOUT ?= top-route-22
 .PHONY: reports
 reports:
 	python3 scripts/handoff_reports.py build/signoff/wcc_slice --layout $(SLICE_LAYOUT) --excerpt runs/wcc_slice_reports.rst

@@ -326,7 +326,7 @@ them major. Where the fix column says open, nothing has been changed for it.
      - major
      - The specification defines the skew with the early derate and the
        common-path credit, and the clock latency script judges that figure.
-       It measures 149.4 ps at SS on top-route-21 with slice-route-9, over
+       It measures 136.7 ps at SS on top-route-22 with slice-route-9, over
        the 100 ps cap. Open (signoff/pending, clock-skew).
      - clock latency script
    * - D2

@@ -11,14 +11,18 @@ connect, supply, time and test the block, and to rebuild it. What the ports do
 is given in the interface document, and how the figures below were planned is
 given in the specification.
 
-A measured figure below names the run that made it. The measured figures
-come from slice-route-9 and top-route-18, the layouts of release 1.2, which
-the eighth run of the run record make signoff built in a clean clone and
-signed off. Their pin and supply tables read the same as those of release
-1.1's layouts (slice-route-8, top-route-14). A planned figure is marked as the
-specification's. Both levels give SIGNOFF PASS, and the project's own checks,
-among them the mclk insertion delay and skew across both levels (section
-Clocks), pass; the release notes list what stays open.
+A measured figure below names the run that made it. Most come from
+slice-route-9 and top-route-18, the layouts of release 1.2, which the eighth
+run of the run record make signoff built in a clean clone and signed off.
+Their pin and supply tables read the same as those of release 1.1's layouts
+(slice-route-8, top-route-14). The present layout of the repaired top RTL is
+top-route-22 on slice-route-9 (run record reset repair layouts); a figure
+read on it names it, and the pin, supply and power tables were not read
+again on it, though its floorplan, pins and power grid come from the same
+scripts. A planned figure is marked as the specification's. Both levels of
+top-route-22 give SIGNOFF PASS, but the skew across both levels is 136.7 ps
+at SS against the 100 ps cap (section Clocks) and the trunk layer check
+fails on one band feeder; the release notes list what stays open.
 
 
 Views
@@ -385,7 +389,7 @@ the pad, which gives 540 feed points on VDD and 530 on VSS
 chip's bumps must feed the block at least as densely, or you must run the
 analysis again with the chip's own feed points.
 
-The block draws 629.9 mW at SS on the testbench's workload (top-route-18), about
+The block draws 629.9 mW at SS on the testbench's workload (top-route-18; 630.1 mW on top-route-22), about
 1.0 A on each rail at 0.63 V. This is an estimate, since each macro is counted
 at the specification's fixed 2.5 mW (``fakeregfile_128x64``) or 1.5 mW
 (``fakeregfile_64x64``) and its timing view is typical only.
@@ -465,24 +469,36 @@ extracted parasitics.
    * - Point
      - Specification
      - top-route-18 with slice-route-9
+     - top-route-22 with slice-route-9
    * - slice clock pins
      - 290 ps, the aim
      - 268.3 to 282.3 ps
+     - 271.5 to 292.5 ps
    * - slice registers
      -
      - 480.2 to 543.7 ps
+     - 483.4 to 556.4 ps
    * - slice macros
      -
      - 463.9 to 492.8 ps
+     - 467.1 to 505.6 ps
    * - band registers
      - no later than the slices' latest register
      - 512.3 to 561.7 ps, up to 18.0 ps after the slices' latest register
+     - 509.8 to 563.9 ps, up to 7.5 ps after the slices' latest register
    * - insertion delay, latest register
      - at most 595 ps
      - 561.7 ps
-   * - skew, latest less earliest
-     - at most 100 ps
+     - 563.9 ps
+   * - late spread, latest less earliest late arrival
+     -
      - 97.8 ps
+     - 96.8 ps
+   * - skew, latest late less earliest early arrival, less the common-path
+       credit
+     - at most 100 ps
+     - not measured
+     - 136.7 ps, missed
 
 The port budgets count from the registers' arrival, so clock the stream-out
 unit and the channel controllers from the same ``mclk``, balanced to the
@@ -622,7 +638,7 @@ Each chain stays inside one clock domain, so there are no lockup latches.
 The scan flops (``SDFH``) have an inverted output only, so each flop inverts
 the data that it passes on, and the pattern generator must take each chain's
 polarity from the netlist. The chain lengths below are those of
-the scan shift simulation of top-route-18 with slice-route-9.
+the scan shift simulation of top-route-22 with slice-route-9.
 
 .. list-table::
    :header-rows: 1
@@ -638,11 +654,11 @@ the scan shift simulation of top-route-18 with slice-route-9.
    * - 3, the top's own
      - ``mclk``
      - ``scan_in[34:32]``, ``scan_out[34:32]``
-     - 1,691
+     - 1,692, 1,692 and 1,693
    * - 1, the top's own
      - ``hclk``
      - ``scan_in[35]``, ``scan_out[35]``
-     - 175
+     - 179
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +693,8 @@ pass before the next active clock edge. The block's layout sizes the
 constraints, specification section Flow constraints), and sign-off times each
 mode with ``scan_en`` constant. The scan shift simulation holds ``scan_en``,
 ``test_mode``, ``mrst_n`` and ``hrst_n`` at 1 and shifts a pattern through
-every chain. It passed on top-route-18 with slice-route-9 (``make signoff``,
-eighth run), on top-route-14 with slice-route-8 (seventh run) and on
+every chain. It passed on top-route-22 with slice-route-9 (``make signoff``,
+ninth run), on top-route-18 with slice-route-9 (eighth run), on top-route-14 with slice-route-8 (seventh run) and on
 top-route-10 (fourth and sixth runs).
 
 Capture is not signed off as a mode of its own. The ``func`` mode times every

@@ -8,12 +8,25 @@ After release 1.2
 The top's RTL has changed since release 1.2 (specification, section RTL
 freeze): the reset synchronizers sample their pins at both ends, the crossing
 synchronizers have no reset, and neither crossing lets a handshake begun
-before a reset act after it. No release has been made of it. Its layout,
-top-route-21 on slice-route-9, was built to GDS but not signed off. Its skew
-across both levels, now measured with the early derate and the common-path
-credit, is 149.4 ps at SS against the 100 ps cap, so that target is missed.
-Release 1.2's 97.8 ps was late less late only, and release 1.2 is therefore
-not signed off against this target either.
+before a reset act after it. Its layout is top-route-22 on slice-route-9
+(run record reset repair layouts): a new run of the top, top-route-21, whose
+routed database went once more through the eco stage, which now runs the
+top's own clock changes where no mode misses timing. No ECO script or patch
+outside the flow was used. The ninth ``make signoff`` gives SIGNOFF PASS at
+both levels, and flat timing, the scan shift simulations, the four-state
+check, the reset check and the Vt census pass.
+
+No release has been made of it, because two of the project's checks fail.
+The skew across both levels, measured with the early derate and the
+common-path credit, is 136.7 ps at SS against the 100 ps cap (insertion delay
+563.9 ps, cap 595 ps). The trunk layer check finds 6.3 um of one band feeder
+below M6 against 4 um. Release 1.2's 97.8 ps of skew was late less late only,
+and release 1.2 is therefore not signed off against the skew target either.
+
+The testbench gained stopped-clock cases and a CTRL write at H1 under
+traffic, and the crossing simulation with metastable synchronizer models
+(``make cdc-sim``) runs in CI. It shows two ``mclk`` cycles of margin below
+the minimum ``mrst_n`` length at the counter crossing.
 
 Release 1.2
 ===========

@@ -968,14 +968,14 @@ register and macro clock pin of both levels, from the ``mclk`` port to the
 pin. The insertion delay is the latest late latency. The skew is the largest
 late latency of one pin less the early latency of another, less the credit
 for their common clock path (the late less early arrival at their nearest
-shared tree driver), taken over every pair. On top-route-21 with
-slice-route-9 the clock latency script reads 566.5 ps of insertion delay and
-149.4 ps of skew at SS, so the skew cap is missed. The pair is a tap register
-(566.5 ps late) and slice 6's data macro 1 (403.9 ps early), which share the
-trunk only to ``clock_trunk_2`` (13.2 ps of credit). The slice clocks its
-macros up to 65 ps ahead of its latest register for the macros' hold, and the
-derates on the 550 ps that the pair does not share add about 50 ps. The late
-spread alone is 102.4 ps. The table and paragraphs below give the budget in
+shared tree driver), taken over every pair. On top-route-22 with
+slice-route-9 the clock latency script reads 563.9 ps of insertion delay and
+136.7 ps of skew at SS, so the skew cap is missed. The pair is a tap register,
+u_tap3/wr_data[12] (563.9 ps late), and slice 7's data macro 1 (414.0 ps
+early), which share the trunk only to ``clock_trunk_2`` (13.2 ps of credit).
+The slice clocks its macros up to 65 ps ahead of its latest register for the
+macros' hold, and the derates on the 550 ps that the pair does not share add
+about 50 ps. The late spread alone is 96.8 ps. The table and paragraphs below give the budget in
 late latencies, as it was derived. The budget aims at 20 ps under each cap. All figures below are late latencies at
 SS. The slice is the same in the second and third structures, so its rows
 are the routed pair's figures.

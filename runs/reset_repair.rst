@@ -31,6 +31,12 @@ netlist and its slow, fast and LEF views have the checksums of the view manifest
      - GDS, then ``make signoff`` at ``069efea``
      - top sign-off failed on clock slew; trunk layer check and clock
        latency failed (below)
+   * - top-route-22
+     - ``eb0140c``
+     - top-route-21's routed database through the eco stage, then
+       ``make signoff`` at ``4b670df``
+     - SIGNOFF PASS at both levels; trunk layer check and clock latency
+       failed (below)
 
 The slice's whole sign-off on slice-route-9 with the top RTL at ``434a5d4``
 failed gatesim in 18 of 18 runs::
@@ -83,3 +89,58 @@ inside a repair session, and no mode missed setup or hold, so no session
 repaired anything. The stage now runs the level's own changes in the first
 mode's session whenever the level sets them (commit message of the timing
 ECO change), which gives top-route-22.
+
+top-route-22
+------------
+
+The eco stage (commit ``7506f38``) ran on top-route-21's routed database. With
+no timing miss in either mode, the first session ran the top's own changes::
+
+    eco: clock leaves: 5264 register clock pins, worst slew 74.7 ps, 1 over 60 ps
+    eco: clock leaves: u_tap1/full_event$_SDFF_PN0_/CLK at 74.7 ps moved from clknet_1_1__leaf_clock_cluster3_out (27.4 um) to clknet_1_0__leaf_clock_cluster3_out (9.6 um)
+    eco: slice pins: u_slice5/mclk from 269.1 to 292.0 ps with 1 buffers (latest 283.6 ps)
+    eco: slice pins: u_slice6/mclk from 268.5 to 291.4 ps with 1 buffers (latest 283.6 ps)
+    eco: func   slow  18.2 (0.0)             24.2 (0.0)             23.5 (0.0)             23.1 (0.0)
+    eco: func   fast  266.2 (0.0)            267.3 (0.0)            6.7 (0.0)              6.8 (0.0)
+    eco: 0 routing violations, 3877 s
+
+and two repeater runs in u_tap6 were straightened. The stage routes the whole
+block again in detail from its global routes (about an hour at 8 threads).
+The slice's eco and finish stages ran again, since the stage's scripts are
+shared; its final database has the same SHA-256 as before (``08458326...``),
+its views are byte-identical, and its GDS holds the same geometry (KLayout's
+layout comparison), with new dates.
+
+``make signoff`` at ``4b670df`` (layouts up to date, about 72 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff`` at the slice
+     - SIGNOFF PASS (28 checks)
+   * - ``signoff`` at the top
+     - SIGNOFF PASS (29 checks): setup +24.2 ps at SS, hold +6.8 ps at FF,
+       no clock pin over 60 ps at TT, IR drop 1.63% on VDD and 1.67% on VSS,
+       630.1 mW at SS on the workload, DRC and LVS pass
+   * - trunk layers
+     - FAIL: ``clock_band_west1_feed8_out has 6.3 um below M6, 4 um allowed
+       for 2 pins``, as in top-route-21
+   * - clock latency
+     - FAIL, below
+   * - flat timing, scan shifts (36 chains), four-state check, reset
+       check, Vt census, hold buffer count
+     - pass (flat func SS setup +1.7 ps inside slice 5, FF hold +6.8 ps;
+       across the boundary +55.1 ps setup and +27.1 ps hold)
+
+The clock latency script read::
+
+    session  corner    skew      late     early   credit  late sink, early sink, common driver
+    flat     SS       136.7     563.9     414.0     13.2  u_tap3/wr_data[12]$_DFF_P_/CLK, u_slice7/u_data1.u_macro/wclk, clock_trunk_2/Y
+    flat     FF        97.8     377.1     271.4      7.9  u_slice5/u_drain.g_victim[1].data[28]$_DFF_P_/CLK, u_slice2/u_data1.u_macro/wclk, clock_trunk_2/Y
+    Over the limits
+      SS skew 136.7 ps is over the limit of 100 ps
+    CLOCK LATENCY FAIL
+
+The late spread over all 48,277 sinks is 96.8 ps at SS (467.1 to 563.9 ps).

@@ -409,3 +409,13 @@ where the run did not reach global or detailed routing. Area is the standard-cel
      - 0
      - 5,173.1
      - `reset repair layouts <reset_repair.rst>`_
+   * - top-route-22
+     - wcc_top
+     - top-route-21's routed database through the eco stage that runs the top's own changes without a timing miss (clock leaf move of u_tap1/full_event, BUFx2 ahead of slices 5 and 6's pins, two repeater runs straightened), routed again in detail, to GDS; ninth ``make signoff``: SIGNOFF PASS at both levels (28 and 29 checks), DRC and LVS clean; clock latency 563.9 / 136.7 ps (fail), trunk layers fail on 1 net; flat timing, scan shifts, four-state check, reset check and Vt census pass
+     - +24.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,173.2
+     - `reset repair layouts <reset_repair.rst>`_
