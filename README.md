@@ -118,8 +118,10 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
 - The trunk layer check fails on top-route-22 and top-route-21 on one band feeder,
   `clock_band_west1_feed8_out`: 6.3 um below M6 against 4 um for its two pins, 4.5 um of it
   on M4 where the router leaves the input pin of the delay buffer `clock_delay34`
-  (signoff/pending, trunk-layers). It passed on top-route-18 and failed on top-route-13 and
-  top-route-16 on band feeders too; the cause in the band has not been found.
+  (signoff/pending, trunk-layers). That pin lies under a pair of M5 supply straps, so the way
+  up to M6 starts past them (read from the final DEF); the tree step placed the buffer there,
+  and no repair was tried. The check passed on top-route-18 and failed on top-route-13 and
+  top-route-16 on band feeders too.
 - The crossing simulation (`make cdc-sim`, in CI) runs `wcc_top` with synchronizer models
   that resolve either way. Every run at the minimum reset lengths passes, and the runs below
   them show a margin of two `mclk` cycles at the counter crossing: 1 of 12 runs with `mrst_n`
