@@ -36,7 +36,7 @@ Each figure names its run, recorded in [runs/runs.rst](runs/runs.rst). Figures m
 *estimate* rest on the macros' typical-only timing views. slice-route-9 and top-route-22 are
 the final layouts, signed off by the ninth `make signoff` ([runs/reset_repair.rst](runs/reset_repair.rst));
 slice-route-9 was built by the eighth run of [runs/make_signoff.rst](runs/make_signoff.rst) in a
-clean clone and rebuilt byte-identical for the ninth. The timing and IR drop excerpts of the
+clean clone and rebuilt on this machine with a byte-identical final netlist and views. The timing and IR drop excerpts of the
 ninth run are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) and
 [runs/wcc_top_reports.rst](runs/wcc_top_reports.rst), and the Vt census in
 [runs/vt_census.rst](runs/vt_census.rst).
@@ -47,7 +47,7 @@ ninth run are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) and
 | Hold at FF, slice | 8 ps uncertainty | +7.9 ps in both modes, with 2,480 hold buffers (973 on input ports, 772 on scan, 735 functional; 2,768 in slice-route-8) | slice-route-9 |
 | Clock slew, slice | 60 ps at TT | 37.8 ps at the worst pin (55.4 ps in slice-route-8) | slice-route-9 |
 | Clock slew, top | 60 ps at TT | met, no pin over 60 ps (67.9 ps at one register in top-route-21, whose eco stage skipped its clock leaf step; 31.9 ps at the worst pin in top-route-18) | top-route-22 |
-| mclk setup and hold, top | as above | setup +24.2 ps at SS and hold +6.8 ps at FF, met in both modes at SS, TT and FF, with no eco repair; 5,778 hold buffers at the top (2,208 on input ports, 1,422 on scan, 2,148 functional) | top-route-22 |
+| mclk setup and hold, top | as above | setup +24.2 ps at SS and hold +6.8 ps at FF, met in both modes at SS, TT and FF, with no eco timing repair; 5,778 hold buffers at the top (2,208 on input ports, 1,422 on scan, 2,148 functional) | top-route-22 |
 | Flat timing across both levels | met in both modes at SS and FF | met: func SS setup +1.7 ps (inside slice 5), func FF hold +6.8 ps, +27.1 ps hold and +55.1 ps setup across the boundary (-0.1 ps hold on top-route-8 with slice-route-7, before the slice's minimum input delays came from the top's earliest launch); hold inside the slices equal flat and alone | top-route-22 with slice-route-9 |
 | Insertion delay | at most 595 ps across both levels | 563.9 ps late at SS at the latest register (a tap register; the slices' latest at 556.4 ps) | top-route-22 with slice-route-9 |
 | Skew across both levels | at most 100 ps, with 5% OCV | **136.7 ps at SS, missed**: u_tap3/wr_data[12] at 563.9 ps late against slice 7's data macro 1 at 414.0 ps early, 13.2 ps of common-path credit; the late-only spread is 96.8 ps (149.4 ps in top-route-21) | top-route-22 with slice-route-9 |
