@@ -144,3 +144,14 @@ The clock latency script read::
     CLOCK LATENCY FAIL
 
 The late spread over all 48,277 sinks is 96.8 ps at SS (467.1 to 563.9 ps).
+
+Further DRC draws on top-route-22 and slice-route-9, each run into a folder of
+its own (``signoff run signoff/wcc_top.toml --only drc --seed N -j 6``, seeds 2
+and 3 side by side, and the slice's seed 2 at 2 threads beside them), after the
+ninth ``make signoff``::
+
+    wcc_top     seed 2   PASS  drc  3 of 3 items passed  184,562 stock markers in 17 rules, 3,078 s
+    wcc_top     seed 3   PASS  drc  3 of 3 items passed  191,144 stock markers in 17 rules, 3,105 s
+    wcc_slice   seed 2   PASS  drc  3 of 3 items passed   18,896 stock markers in 13 rules,   693 s
+
+No run has checked the whole die.

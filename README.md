@@ -64,7 +64,7 @@ ninth run are in [runs/wcc_slice_reports.rst](runs/wcc_slice_reports.rst) and
 | Static IR drop, slice | 1% | 0.49% on VDD, 0.45% on VSS (estimate) | slice-route-9 |
 | Static IR drop, top | 2%, fed at the bumps | 1.63% on VDD and 1.67% on VSS (estimate; 3.39% on VDD in top-route-15, before the grid kept the straps at the core's ends); with the slice's drop the two levels add to 2.12% on each rail | top-route-22 |
 | Power | | slice 76.5 mW, block 630.1 mW at SS on the workload (estimate) | slice-route-9, top-route-22 |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass on the deck's default draw of windows (top-route-22); further draws passed on release 1.2's layouts (top-route-18 seeds 2 and 3, slice-route-9 seed 2; [runs/release.rst](runs/release.rst)) and were not run on top-route-22 | slice-route-9, top-route-22 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass on the deck's default draw of windows and on further draws (top-route-22 seeds 2 and 3, slice-route-9 seed 2; [runs/reset_repair.rst](runs/reset_repair.rst)) | slice-route-9, top-route-22 |
 | Scan | every chain shifts | all 36 chains pass on the final netlists | top-route-22 with slice-route-9 |
 
 ## Using the repository
@@ -150,10 +150,9 @@ section Outlines at RTL freeze: the slice is 91.26 x 135.81 um and the top 817.6
   entries. The stated rate of one write per cycle holds for writes that do not evict. This is
   listed in the design review.
 - The mutant runs leave three survivors at the slice and four at the top. `make mutant-proofs` proves four equivalent at the ports and the slice's `wr_credit` reset unobservable for resets of the specified minimum length. The two in the crossings (the settings crossing's `armed` flag and the counter crossing's wait after an `hclk` reset) show only where a synchronizer resolves late or a reset is shorter than its minimum: the crossing simulation passes both at the minimum lengths and fails them only below. They have no proof (specification, section Mutant survivors; signoff/pending).
-- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw
-  passes on top-route-22 and slice-route-9, and further draws passed on release 1.2's layouts
-  (top-route-18 seeds 2 and 3, slice-route-9 seed 2); no run has checked the whole die, and no
-  further draw was run on top-route-22 (runs/release.rst).
+- `signoff`'s DRC checks a draw of windows, about a fifth of each die. The default draw and
+  further draws (top-route-22 seeds 2 and 3, slice-route-9 seed 2) pass; no run has checked
+  the whole die (runs/reset_repair.rst).
 - In shift mode the eco stage cannot time registers behind clock gates (OpenSTA passes no
   clock edge through the gate with its enable held), so it relies on the func repair there.
 - The cell limits of 44,000 for the slice and 30,000 for the top are ceilings at twice the
