@@ -477,7 +477,7 @@ its field always reads the built value.
        R3, two to three ``mclk`` cycles after ``mrst_n`` changes (section
        Resets at the ports), and the synchronizer adds two ``hclk`` edges. A
        STATUS read therefore shows the new value when its data is registered
-       four or five ``hclk`` edges after ``mrst_n`` falls or rises.
+       three to five ``hclk`` edges after ``mrst_n`` falls or rises.
 
 A read in the cycle after a write to the same register returns the new
 value. The counters are 32 bits wide, wrap, and are cleared only by the

@@ -155,3 +155,19 @@ ninth ``make signoff``::
     wcc_slice   seed 2   PASS  drc  3 of 3 items passed   18,896 stock markers in 13 rules,   693 s
 
 No run has checked the whole die.
+
+The testbench's bound on the lag of STATUS.MCLK_RESET was widened from four or
+five ``hclk`` edges to three to five after the ninth ``make signoff``. E3 and R3
+come 2,284 to 3,426 ps after ``mrst_n`` changes, and the first ``hclk`` edge
+after the change can come up to 2,500 ps after it, so the first synchronizer
+stage can take the change at the first ``hclk`` edge. The sweep of 25 resets in
+``+test=crossings`` does not reach that phase and still reads four and five
+edges at both ends. With the changed testbench, on the top-route-22 netlists::
+
+    PASS  bench        15 of 15 items passed, 93 s
+    PASS  coverage     3 of 3 items passed, 97 s
+    PASS  gatesim      22 of 22 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 285 s
+
+The other checks of the ninth ``make signoff`` do not read the testbench and
+were not run again.
